@@ -1,0 +1,364 @@
+Russet-ACN specification
+========================
+
+Russet-ACN is the access-counter migration notifier of one GPU memory partition. It takes remote accesses
+from four link-ingress ports, counts them per 2 MB region in four set-associative counter-cache banks, and
+posts a 64-bit record to the ring writer when a region's count reaches the programmed threshold. The driver
+uses the records to migrate hot pages. The GPU has 16 partitions, so the block is repeated 16 times and its
+area counts 16 times.
+
+The block is one flat level, ``acn``, built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). It holds
+18 ``fakeregfile_128x64`` macros (two-clock 1R1W, 128 x 64) and about 48,000 standard cells. What is seen at
+the pins and registers is fixed in the interface note (Russet-ACN interface). This note covers the
+implementation: units, pipeline, memories, clocking, floorplan and budgets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``core_clk``
+     - 1.0 ns
+     - everything but the configuration registers, macros included (both clock pins)
+   * - ``cfg_clk``
+     - 2.0 ns
+     - AXI4-Lite slave and configuration registers
+   * - shift clock
+     - 10 ns
+     - both clock pins, in phase, in the shift mode
+
+The top divides ``cfg_clk`` from ``core_clk`` and delivers it on its own pin, its rising edges aligned with
+every other ``core_clk`` rising edge. The two clocks are related and timed together. A path between them is
+timed at one ``core_clk`` period, which is the nearest pair of edges, so no synchronizer is needed and there
+are no asynchronous crossings. We balance the ``cfg_clk`` tree to the ``core_clk`` insertion delay at the
+registers that cross.
+
+Because one ``cfg_clk`` cycle spans two ``core_clk`` cycles, the flush command is a request level
+(``flush_req``) that the cfg side holds until the core side answers with ``flush_ack``, in a four-phase
+handshake. A reset of either side drops or completes a pending request and never starts one.
+
+Both resets are synchronous and active low. Each is registered once in its own domain, and the registered
+reset clears the domain's logic. The port-facing ready and valid flops are cleared while either the reset pin
+or the registered reset is low, so they fall one edge ahead of the logic behind them, and a reset of a single
+cycle cannot leave them high on stale state. The scan flops have no reset pin, which is why every reset is
+synchronous.
+
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the
+100 MHz shift clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - count
+     - role
+   * - ``acn``
+     - 1
+     - top
+   * - ``acn_req_port``
+     - 4
+     - two-entry skid buffer with registered ready, field split, reserved check, enable check, hash
+   * - ``acn_xbar``
+     - 1
+     - grants each port's head to its bank against the bank's credits, round-robin per bank
+   * - ``acn_bank``
+     - 4
+     - bank input register, coalescing buffer, update pipeline, record FIFO, four SRAM wrappers
+   * - ``acn_coalesce``
+     - 4
+     - ``COALESCE_ENTRIES`` flop entries, four insert lanes a cycle, oldest-first issue
+   * - ``acn_update``
+     - 4
+     - update pipeline with forwarding
+   * - ``acn_record_fifo``
+     - 4
+     - eight records, issue credits
+   * - ``acn_ntf_queue``
+     - 1
+     - record arbiter, 256-entry queue in two SRAMs, four-entry output stage with bypass
+   * - ``acn_csr``
+     - 1
+     - AXI4-Lite slave and configuration registers (``cfg_clk``)
+   * - ``acn_stats``
+     - 1
+     - eleven 32-bit counters (``core_clk``)
+   * - ``acn_ctrl``
+     - 1
+     - reset register, initialization walk, flush handshake and walk
+   * - ``acn_sram_128x64``
+     - 18
+     - wrapper around ``fakeregfile_128x64``
+   * - ``acn_clock_gate``
+     - many
+     - wrapper around the integrated clock gate, test enable from ``scan_en``
+
+Request path
+------------
+
+Each port registers the request in its skid buffer beside the pins. The head of the buffer is split into
+fields, checked and hashed. Malformed requests and requests accepted while disabled are dropped there. Lane P
+of every bank carries port P's head, so the crossbar is four broadcast buses running north-south beside the
+banks and a grant per port. A port is granted when its bank has a credit for it. The bank's credit count
+starts at ``COALESCE_ENTRIES``, falls by one for each lane granted and rises by one for each entry issued and
+each lane that merges instead of allocating. A lane in the bank input register therefore always finds an
+entry. When more ports want one bank than it has credits, they are served round-robin.
+
+Coalescing buffer
+-----------------
+
+An entry holds valid, the region, the bitmap, a merged count (12 bits, saturating) and the last source. The
+four lanes of a cycle first merge with each other: lanes with one region form a group, whose source is the
+highest-numbered lane's. A group then merges into a valid entry of its region, unless that entry issues in
+this cycle, in which case the group allocates a new entry with its credit. This keeps an access from being
+lost when it arrives while its entry leaves, or counted twice. The remaining groups allocate entries at the
+tail. Only issue frees entries, and issue is oldest first, so the buffer is a circular list with associative
+compare.
+
+The head entry issues when it is valid, the bank's record FIFO has a free slot for every update in flight
+and this one, and no flush or walk is active.
+
+Update pipeline and the same-set loop
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - I
+     - issue register, drives the read address of all four macros
+   * - R
+     - macros read the set
+   * - D
+     - read data (256 bits) registered beside the macros; one-hot forward selects from the set indices
+   * - E
+     - forward select, tag compare, per-way add and saturate, bitmap OR, threshold compare, clear, victim select, LRU update
+   * - W
+     - E's result register drives the write port; a crossing pushes its record
+
+The macro captures the write one edge after E, so three older updates can be missing from what an update
+reads. E therefore forwards from its own result register and from two further copies of it (two and three
+cycles older). The update three cycles older is written on the same edge at which the younger one is read,
+and the macro model returns X for that case, so it is always forwarded. The youngest matching copy wins. The
+walks write through the same path and are forwarded like updates.
+
+The loop from E's result register through the forward mux back to itself is the block's critical loop and
+cannot be pipelined. Per-way sums and threshold tests are computed for all four ways in parallel and chosen by
+the hit vector, so no way mux sits in front of the adders. The pipeline never stalls.
+
+The walks write rank equal to the way index, and a crossing keeps every rank, so the four ranks of a set
+always form a permutation and the rank-3 victim always exists. An assertion in E checks it.
+
+Memories
+--------
+
+Each bank has four ``acn_sram_128x64`` instances, all read and written with the set index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ways
+     - 32-bit slot per way
+   * - T0, T1
+     - 0 and 1, 2 and 3
+     - tag [22:0], valid [23], rank [25:24], zero [31:26]
+   * - C0, C1
+     - 0 and 1, 2 and 3
+     - count [11:0], bitmap [27:12], source [31:28]
+
+The lower way of a pair is in bits 31:0. Every update writes the whole set. The notification queue uses two
+more macros, with entry i in macro i mod 2 at address i/2, so that two records can be written in a cycle and
+one read. The platform ships no usable model for this macro, so the project has its own, in which a read of an
+address written on the same edge returns X. The macro's Liberty is typical only (clock to output 218 ps,
+setup and hold 50 ps). Sign-off derates it by 10%, and every figure that rests on it is an estimate.
+
+Notification queue
+------------------
+
+An arbiter takes up to two records a cycle from the four record FIFOs, one per bank at most, round-robin.
+The output stage is a four-entry flop FIFO built as a shift register, whose first entry drives ``ntf_valid``
+and ``ntf_data``. Records go straight into it whenever the SRAM queue is empty, no SRAM read is in flight and
+the output stage has room. Otherwise they go into the SRAM queue, which refills the output stage one record a
+cycle. A one-cycle stall of ``ntf_ready`` in a stream of one record a cycle therefore leaves the stream on the
+bypass and costs one cycle.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - request accepted into the skid buffer
+   * - 1
+     - bank input register (lane P)
+   * - 2
+     - coalescing entry written
+   * - 3
+     - I
+   * - 4
+     - macro read
+   * - 5
+     - D
+   * - 6
+     - E result, record formed
+   * - 7
+     - record FIFO
+   * - 8
+     - output stage through the bypass, ``ntf_valid`` high
+   * - 9
+     - record transferred
+
+The latency is 9 cycles against the limit of 12, for which the ring writer's credit pool is sized. Through
+the SRAM queue the same record would take 13, so the bypass is required.
+
+Each bank retires one update a cycle, same-set sequences included, so the block takes four requests a cycle
+when they go to four different banks. The credit loop of a coalescing entry is three cycles, so four entries
+sustain one lane a cycle. The output stage sustains one record a cycle. When the queue fills, the arbiter
+stops, the record FIFOs fill, issue stops, the coalescing buffers fill and the ports drop ready.
+
+Control
+-------
+
+After ``core_rst_n`` the initialization walk clears set 0 to 127 of all four banks, one set a cycle, and then
+opens the ports. A flush closes the ports, drops the skid buffers, the bank input registers and the
+coalescing entries (their counts are about to be cleared), waits for the updates in flight (whose record
+slots are reserved), then runs the same walk without posting records. It therefore ends in a fixed number of
+cycles even while ``ntf_ready`` is low.
+
+A clock gate must not stop a reset. Every gated register group that has a reset opens its gate while the
+domain's reset or a walk's clear is active, and valid bits, pointers, credits and counters are reset by every
+reset.
+
+Size
+----
+
+``COALESCE_ENTRIES`` sets the coalescing buffer, which moves size more than anything else. Its value is set
+from the first synthesis to come nearest the planned 48,000 cells, and the measured counts are in the run
+records.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as tall as it is wide. Sign-off counts routed cells, taps and macros
+over the core, so the outline is sized for 56% after layout, when repair, hold buffers and the clock tree have
+added 8 to 24% to the scan netlist's cell area. With 5,057 um2 of macros, about 7,650 um2 of cells at
+synthesis, 12% growth and 220 um2 of taps, the first estimate is 124 x 199 um. The outline is fixed at RTL
+freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - port column
+     - 0 to 10
+     - 14 to 199
+     - port P's registers and hash beside bank P's stripe, the crossbar's north-south buses
+   * - bank stripe P
+     - 10 to 106
+     - 14 + 46P to 60 + 46P
+     - coalescing buffer (about 30 um), then the macros and way logic
+   * - notification column
+     - 106 to 124
+     - 14 to 199
+     - record FIFOs at each stripe's east end, arbiter, queue macros at mid-height, output stage at the pins
+   * - control band
+     - 0 to 124
+     - 0 to 14
+     - CSR, statistics, control, AXI, clock and scan pins
+
+Bank 0 is at the south and bank 3 at the north. The macros stand upright, because their M4 pins are on one
+long edge and need horizontal access. In each stripe they form two facing pairs: T0 (pins east) and C0 (pins
+west) around the ways 0 and 1 logic, then T1 (pins east) and C1 (pins west) around the ways 2 and 3 logic,
+with C0 and T1 back to back. Each pair of ways has its loop logic between its own macros, and only the hit,
+victim and LRU signals cross. The gaps between stripes carry east-west routing. The queue macros stand upright
+with their pins facing west. Keep-outs around the macros leave room for the D registers and hold buffers at
+the pin edges.
+
+Pins are placed by script from the port tables, on the edges the interface note gives. For revision B,
+ports 2 and 3 keep their registers in the north-west part of their stripes, the notification output flops
+sit at the east pins with at least 100 ps of base slack, and the north-west corner keeps free rows for the
+ECO's input buffers.
+
+Routing uses M1 to M7. M8 and M9 carry the top level's power.
+
+Clock tree, scan and clock gates
+--------------------------------
+
+``core_clk`` enters at the south centre and drives about 12,000 flops, some hundreds of clock gates and 18
+macros. The macro clock pins are taken off the tree builder's macro tree and hung on the register tree at a
+point that clocks them about 45 ps early, which covers their 50 ps hold at the inputs without thousands of
+hold buffers and gives the read path the same time. Every sink, macros included, stays within the 80 ps skew
+target, which our own script measures.
+
+Every register group with an enable has an ``acn_clock_gate`` instance in the RTL. Synthesis maps plain
+flops. The layout flow swaps every flop for a scan flop after the floorplan and stitches 16 chains by
+placement after global placement. The ``cfg_clk`` flops form their own chain, so no chain changes clock.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 vertical straps cross the macros and reach their M4 supply pins, M6 straps run
+horizontally, and M7 vertical straps are the block's supply pins. M8 and M9 belong to the top.
+
+The top's M8 straps run east-west, one pair of VDD and VSS every 40 um, VDD at y = 10 + 40k um and VSS at
+y = 30 + 40k um. The static drop is computed with each rail fed only where its M7 straps cross the top's M8
+straps of the same rail. The limit is 3% per rail (21 mV at 0.70 V) with 3 mW per macro, which is 54 mW from
+the macros alone. The top's M8 and M9 add their own drop, so the grid is designed for 2% from the M7 pins,
+and the integration notes leave 1% to the top.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - request inputs, ``ntf_ready``
+     - 400 ps input delay (revision B 520 ps for the request inputs), first flop beside the pin
+   * - ``reqP_ready``, ``ntf_valid``, ``ntf_data``
+     - 400 ps output delay (revision B 500 ps for the notification stream), driven from a flop beside the pin
+   * - AXI4-Lite
+     - 900 ps in and out on ``cfg_clk``
+   * - other ports (resets, scan)
+     - 40% of their clock's period
+   * - SRAM read to D
+     - 218 ps plus 10% derate, D within a few um of the pins
+   * - E loop
+     - one cycle, about 800 ps of logic after uncertainty, derate and a scan flop's clock to output and setup
+   * - uncertainty
+     - 30 ps setup, 8 ps hold, with 5% OCV; setup at SS, hold at SS and FF
+
+Port budgets count from the mean clock arrival at the registers. SLVT cells are used only where a path needs
+them, at most 28% of cells.
+
+Revision B
+----------
+
+The top's floorplan revision B moves the link-ingress neighbor north of the block. The data, valid and ready
+pins of ports 2 and 3 move to the west half of the north edge in the neighbor's order, the request input
+budget becomes 520 ps and the notification output budget 500 ps. RTL, latency, SRAM placement and the clock
+tree stay frozen, and at most 3% of instances may be added or moved. The ECO is a script on the routed base
+database with its own sign-off configuration.
+
+Verification
+------------
+
+The reference model (``model/``) is an exact model of the counter cache fed with updates, written from this
+note and the interface note. The self-checking testbench (``tb/``) compares every record, ready and AXI
+response with it. Where merging depends on timing, it checks the invariants that the interface note states.
+Its runs are listed in the design review table with the faults they cover.
