@@ -215,7 +215,7 @@ Ordering
    * - records of different banks
      - order free
    * - threshold write in traffic
-     - an update uses the threshold in force when it reaches the compare stage; accesses accepted after the write's W handshake always use the new value, accesses accepted earlier and still in flight may use either
+     - an update uses the threshold in force as it passes the update pipeline (it is sampled one cycle before the compare); accesses accepted after the write's W handshake always use the new value, accesses accepted earlier and still in flight may use either
    * - ENABLE write in traffic
      - ``ENABLE`` changes at the write's W handshake edge; a request accepted at that edge or before uses the old value, one accepted later the new value
    * - flush in traffic
@@ -370,7 +370,7 @@ one.
      - the initialization walk clears all sets in 128 cycles; ports open at most 134 cycles after the first edge at which the reset is sampled high; a flush requested before or during the walk is completed by it, with no second walk
      - INIT_BUSY falls when the walk ends
    * - ``cfg_rst_n`` low
-     - keeps running with ENABLE 0 and THRESHOLD 64 from the first edge at which the reset is sampled; a running flush completes
+     - keeps running, with ENABLE 0 and THRESHOLD 64 from the ``cfg_clk`` edge after the first one at which the reset is sampled low (the registered reset clears them); a running flush completes
      - all AXI ready and valid outputs low; a transaction in flight is abandoned, with no response; ENABLE 0, THRESHOLD 64, FLUSH request dropped
    * - ``cfg_rst_n`` high again
      - unaffected

@@ -1,0 +1,77 @@
+Russet-ACN design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They
+worked concrete cases through it and reported the faults they could show. A second reading of the plan
+against the requirements added three cases. Every fault below was fixed in the specification before the
+RTL was written, and no requirement was eased. Each has a bench run, an assertion or a flow check that fails
+if the fault comes back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A repeat access that merges into the coalescing entry that issues in the same cycle is lost, or counted twice if the entry is kept.
+     - high
+     - The issuing entry takes no merge in that cycle; a matching lane allocates a new entry with its credit.
+     - bench run ``test=merge`` (repeats one cycle apart from one port and from two, statistics identity)
+   * - The walks write rank 0 to every way, so after four misses no way has rank 3 and a fifth miss has no victim; a crossing that zeroes its rank does the same.
+     - medium
+     - The walks write rank equal to the way index and a crossing keeps every rank.
+     - permutation assertion in E; bench run ``test=sameset`` (sets filled past four regions after the walk and after a crossing)
+   * - The plan understated the latency through the queue: a second record of a stream goes through the SRAM and is seen at edge 13, over the limit of 12.
+     - low
+     - The empty-queue bypass is required and taken whenever the queue path is empty and the output stage has room.
+     - bench run ``test=latency`` (figure ``latency_cycles`` over a stream of one record a cycle)
+   * - With flush sent as a toggle, a reset of one domain alone starts a flush or a second walk.
+     - high
+     - Flush is a request level held until the core answers; a reset of either side drops or completes it and never starts one.
+     - bench run ``test=flush`` (flush followed by each reset alone in traffic, counts checked against the model)
+   * - Clock gates stop the synchronous resets: a gated counter keeps its value through reset, and gated valid bits survive while the credits reset.
+     - high
+     - Every gated group with a reset opens its gate while the reset or a walk's clear is active.
+     - bench runs ``test=core_reset`` and ``test=cfg_reset`` (counters and buffer state read after each reset); the four-state reset simulation
+   * - With ready registered from the registered reset, a port accepts a transfer on the edge at which the logic behind it resets.
+     - medium
+     - The port-facing ready and valid flops take the reset pin itself; the interface note states what happens to a transfer on the first reset edge.
+     - bench assertion that no handshake completes from the edge after a reset is first sampled until the port reopens
+   * - Flush never ends while ``ntf_ready`` is low, because issue waits for record credits that never return.
+     - medium
+     - Flush drops the coalescing entries, waits only for the updates in flight and walks, so it ends in a fixed number of cycles.
+     - bench run ``test=flush`` (flush with the queue full and ``ntf_ready`` low, bound of 150 cycles)
+   * - At threshold 8, a full set at count 7 and a new region arriving with a merged count of 8 evicts a live way for nothing.
+     - low
+     - A miss whose own count reaches the threshold posts its record and leaves the set unchanged.
+     - bench run ``test=threshold`` (exactly that case, and the same at threshold 4)
+   * - The bank stripes were over-full while the side columns stayed nearly empty, and the control band overlapped stripe 0.
+     - medium
+     - Port column 10 um, notification column 18 um, control band 14 um, stripes 46 um, about 50% in every region at synthesis.
+     - the trial placement's run record, with density and congestion pictures
+   * - The outline gave 56% only at synthesis; layout adds 8 to 24% of cell area.
+     - medium
+     - The outline is sized for 56% after layout and fixed at RTL freeze from measured area.
+     - the floorplan check script (placed utilization) and the utilization script on the routed design
+   * - The E loop's budget assumed a lightly loaded fast flop.
+     - medium
+     - The budget is 800 ps; the loop flops are LVT and their macro and record loads hang off a buffer.
+     - the loop path in the placed timing report; sign-off setup slack at SS
+   * - The whole IR-drop limit was spent inside the block, though the top's M8 and M9 add their own drop.
+     - low
+     - The locked limit stays 3% per rail; the grid is designed for 2% from its M7 pins and the integration notes leave 1% to the top.
+     - sign-off's IR figure, reported against the 2% aim
+   * - Flush does not cover requests already accepted into the skid and bank input registers, so they issue during the walk and a flushed count survives.
+     - high
+     - Flush also discards the skid and bank input registers, returns their credits and blocks grants and issue until the walk ends.
+     - bench run ``test=flush`` (four ports loading one bank, nothing accepted before the flush counted after it)
+   * - A one-cycle reset lets the port flops reload their old next state, so a stale record appears and a request is accepted during the walk.
+     - high
+     - The port-facing ready and valid flops are cleared while either the reset pin or the registered reset is low.
+     - bench runs ``test=core_reset`` and ``test=cfg_reset`` (one-cycle resets in mid-traffic)
+   * - After a one-cycle stall of ``ntf_ready`` a steady record stream stays on the SRAM path at 13 cycles.
+     - medium
+     - The output stage is a four-entry flop FIFO and the bypass is taken whenever the SRAM path is empty and the FIFO has room.
+     - bench run ``test=latency`` (stream with a one-cycle stall, latency back to 10)

@@ -1,0 +1,35 @@
+// Simulation model of the fakeregfile_128x64 macro, with no initial contents.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  // READ
+  // A write to the read address on the same edge leaves the read data unknown.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+  // WRITE
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+endmodule
