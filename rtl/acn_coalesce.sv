@@ -330,9 +330,9 @@ module acn_coalesce #(
 
   assign reserved = {1'b0, credit} + (CreditBits + 1)'(arrived);
 
-  grant_within_limit: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || flush_drop) granted <= grant_limit);
-  credit_matches_free: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || flush_drop) reserved == free_entries);
-  allocate_free_entry: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || flush_drop) (allocate & entry_valid) == '0);
-  one_entry_per_region: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || flush_drop) ($onehot0(match[0]) && $onehot0(match[1]) && $onehot0(match[2]) && $onehot0(match[3])));
+  grant_within_limit: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen || flush_drop)) granted <= grant_limit);
+  credit_matches_free: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen || flush_drop)) reserved == free_entries);
+  allocate_free_entry: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen || flush_drop)) (allocate & entry_valid) == '0);
+  one_entry_per_region: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen || flush_drop)) ($onehot0(match[0]) && $onehot0(match[1]) && $onehot0(match[2]) && $onehot0(match[3])));
 
 endmodule

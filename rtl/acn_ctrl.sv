@@ -68,7 +68,7 @@ module acn_ctrl (
   assign open = (run_q | ack_q) & ~flush_req;
 
   // CHECKS
-  state_one_hot: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) $onehot({run_q, drain_q, walk_q, ack_q}));
-  drop_covers_flush: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) flush_drop == (drain_q | walk_q));
+  state_one_hot: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) $onehot({run_q, drain_q, walk_q, ack_q}));
+  drop_covers_flush: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) flush_drop == (drain_q | walk_q));
 
 endmodule

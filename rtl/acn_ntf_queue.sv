@@ -366,14 +366,14 @@ module acn_ntf_queue (
                      + 9'(out_valid_q[3]) + 9'(read_busy_q);
 
   // CHECKS
-  queue_within_size: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) queue_count_q <= 9'd256);
-  flags_match_count: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n)
+  queue_within_size: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) queue_count_q <= 9'd256);
+  flags_match_count: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n))
                                       queue_empty_q == (queue_count_q == 9'd0) && room_one_q == (queue_count_q <= 9'd255)
                                       && room_two_q == (queue_count_q <= 9'd254));
-  output_thermometer: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n)
+  output_thermometer: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n))
                                        out_valid_q inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
-  output_no_overflow: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n)
+  output_no_overflow: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n))
                                        !(shifted_if[pop][3] && read_busy_q));
-  read_excludes_bypass: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) read_busy_q |-> !(bypass_if[pop] && taken_a));
+  read_excludes_bypass: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) read_busy_q |-> !(bypass_if[pop] && taken_a));
 
 endmodule

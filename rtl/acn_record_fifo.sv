@@ -59,6 +59,6 @@ module acn_record_fifo (
     end
   end
 
-  no_overflow: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) push |-> count < 4'(Depth));
+  no_overflow: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) push |-> count < 4'(Depth));
 
 endmodule

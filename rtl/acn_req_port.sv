@@ -124,8 +124,8 @@ module acn_req_port (
   assign head_valid = valid0_q & keep0 & ~flush_drop;
 
   // CHECKS
-  ready_leaves_room: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) ready_q |-> !valid1_q);
-  pop_needs_head: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) head_pop |-> head_valid);
-  bank_matches_hash: assert property (@(posedge core_clk) disable iff (rst || !rst_pin_n) head_valid |-> head_bank == head_hash[1:0]);
+  ready_leaves_room: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) ready_q |-> !valid1_q);
+  pop_needs_head: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) head_pop |-> head_valid);
+  bank_matches_hash: assert property (@(posedge core_clk) disable iff ($sampled(rst || !rst_pin_n)) head_valid |-> head_bank == head_hash[1:0]);
 
 endmodule

@@ -401,10 +401,10 @@ module acn_update (
     end
   end
 
-  rank_permutation: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) d_update |-> rank_seen == 4'b1111);
-  hit_unique: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) d_update |-> $onehot0(hit));
-  select_one_hot: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) d_update |-> $onehot(d_select[0]));
-  reserved_count: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) reserved == fifo_count + in_flight && reserved <= 4'(RecordSlots));
-  record_room: assert property (@(posedge core_clk) disable iff (rst || !reset_seen) push |-> fifo_count < 4'(RecordSlots));
+  rank_permutation: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) d_update |-> rank_seen == 4'b1111);
+  hit_unique: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) d_update |-> $onehot0(hit));
+  select_one_hot: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) d_update |-> $onehot(d_select[0]));
+  reserved_count: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) reserved == fifo_count + in_flight && reserved <= 4'(RecordSlots));
+  record_room: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) push |-> fifo_count < 4'(RecordSlots));
 
 endmodule

@@ -94,9 +94,18 @@ module acn_xbar (
   end
 
   // CHECKS
+  // The start state is random, so the checks wait for the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_check
-    grants_within_limit: assert property (@(posedge core_clk) disable iff (rst) $countones(lane_valid[b]) <= grant_limit[b]);
-    order_one_hot: assert property (@(posedge core_clk) disable iff (rst) (|head_valid) |-> $onehot(first_q[b]));
+    grants_within_limit: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) $countones(lane_valid[b]) <= grant_limit[b]);
+    order_one_hot: assert property (@(posedge core_clk) disable iff ($sampled(rst || !reset_seen)) (|head_valid) |-> $onehot(first_q[b]));
   end
 
 endmodule
