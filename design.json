@@ -28,7 +28,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=sameset",
+      "+test=threshold",
+      "+test=merge",
+      "+test=flush",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=queue_full",
+      "+test=errors",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/acn_model.sv",
