@@ -1,0 +1,188 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+TOP := acn
+.DEFAULT_GOAL := all
+DESIGN_JSON ?= design.json
+B ?= build/$(TOP)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# The main build takes the RTL's own parameter values, so that every check sees one design. The trial
+# builds below override COALESCE_ENTRIES.
+RTL_PARAMETERS =
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_DIR = $(B)/synth
+NETLIST = $(SYNTH_DIR)/acn.v
+
+# Synthesis and the equivalence check read one copy of the RTL, taken when synthesis starts.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+SS_LIBS := $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Flops go only to cells with a scan twin; the platform bars its smallest cells, which crowd the pins.
+DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+include tools/flow.mk
+
+# Layout stages read these from the environment.
+LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+    CELL_LEFS="$(CELL_LEFS)" MACRO_LEF=$(MACRO_LEF) SS_LIBS="$(SS_LIBS)" MACRO_LIB=$(MACRO_LIB) \
+    DONT_USE_CELLS="$(DONT_USE_CELLS)" FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST) STAGE_DIR=$(B)
+
+# STAGE SUMS
+# A stage's sum file changes only when the content of its inputs or its settings change, so that each
+# stage is redone for a new input and not for a new date.
+define sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: ci-flow dpl picture check-floorplan
+
+# SYNTHESIS
+$(B)/synth.sum: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/flow.mk $(FUNC_SDC) FORCE
+	$(call sum,$(SYNTH_CMD))
+
+$(NETLIST): $(B)/synth.sum
+	@mkdir -p $(SYNTH_DIR)/rtl
+	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	@echo "synthesis: $(SYNTH_DIR)/synth.log"
+	@start=$$(date +%s); $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	    echo "synthesis: $$(( $$(date +%s) - start )) s"
+	@python3 scripts/cell_counts.py $@ | tee $(SYNTH_DIR)/counts.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# Trial builds at a few buffer sizes. Each has a flat build, counted as the flow builds it, and a build that
+# keeps the modules' names on their cells, counted by unit.
+TRIAL_ENTRIES := 8 12 16
+SYNTH_UNITS := 0
+$(B)/trials/%/acn.v: SYNTH_DIR = $(@D)
+$(B)/trials/%/acn.v: RTL_PARAMETERS = COALESCE_ENTRIES=$(lastword $(subst /, ,$(patsubst %/units,%,$(@D))))
+$(B)/trials/%/units/acn.v: SYNTH_UNITS = 1
+$(B)/trials/%/acn.v: $(B)/synth.sum
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	@echo "trial synthesis: $(@D)/synth.log"
+	@$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth-trials
+synth-trials: $(foreach n,$(TRIAL_ENTRIES),$(B)/trials/$(n)/acn.v $(B)/trials/$(n)/units/acn.v)
+	@for n in $(TRIAL_ENTRIES); do \
+	    echo "COALESCE_ENTRIES=$$n"; python3 scripts/cell_counts.py $(B)/trials/$$n/acn.v; \
+	    python3 scripts/cell_counts.py --units $(B)/trials/$$n/units/acn.v | tail -n +2; echo; \
+	done | tee $(B)/trials/summary.txt
+
+# LAYOUT
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/flow.mk
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/macro_roles.tcl flow/pin_table.tcl flow/pins.tcl \
+    flow/scan_swap.tcl flow/pdn.tcl flow/check_macros.tcl flow/check_supply.tcl
+
+$(B)/floorplan.sum: $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/1_floorplan.odb: $(B)/floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,$(B)/logs/1_floorplan.log)
+
+$(B)/place.sum: $(B)/1_floorplan.odb flow/place.tcl flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/2_place.odb: $(B)/place.sum
+	$(call run_stage,flow/place.tcl,$(B)/logs/2_place.log)
+
+$(B)/stitch.sum: $(B)/2_place.odb flow/stitch.tcl flow/scan_stitch.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/3_stitch.odb: $(B)/stitch.sum
+	$(call run_stage,flow/stitch.tcl,$(B)/logs/3_stitch.log)
+
+$(B)/dpl.sum: $(B)/3_stitch.odb flow/dpl.tcl flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/4_dpl.odb: $(B)/dpl.sum
+	$(call run_stage,flow/dpl.tcl,$(B)/logs/4_dpl.log)
+	@cat $(B)/reports/dpl_summary.rpt $(B)/reports/dpl_worst_paths.txt
+
+.PHONY: floorplan place stitch dpl
+floorplan: $(B)/1_floorplan.odb
+place: $(B)/2_place.odb
+stitch: $(B)/3_stitch.odb
+dpl: $(B)/4_dpl.odb
+
+# Revision B pin map, applied to a copy of the placed design for the checks.
+$(B)/revb/4_dpl_revb.odb: $(B)/4_dpl.odb flow/revb_pins.tcl flow/pins_revb.tcl flow/pins.tcl flow/pin_table.tcl \
+    $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call run_stage,flow/revb_pins.tcl,$(B)/logs/revb_pins.log)
+
+.PHONY: revb-pins
+revb-pins: $(B)/revb/4_dpl_revb.odb
+	@$(LAYOUT_ENV) CHECK_DEF=$(B)/revb/4_dpl_revb.def PIN_REVISION=B $(CHECK_CMD) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(B)/logs/check_floorplan_revb.log | grep -E "^(pass|FAIL)|floorplan check"
+
+# PICTURE
+runs/acn_placed.png: $(B)/4_dpl.odb flow/picture.tcl
+	@echo "picture: $@"
+	@$(LAYOUT_ENV) PICTURE_DEF=$(B)/4_dpl.def PICTURE=$@ $(PICTURE_CMD) flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
+	    || { tail -20 $(B)/logs/picture.log; exit 1; }
+
+.PHONY: picture
+picture: runs/acn_placed.png
+
+# EQUIVALENCE
+.PHONY: equiv
+equiv: $(EQUIV_PASS)
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_ENV = $(LAYOUT_ENV) CHECK_DEF=$(B)/4_dpl.def
+
+.PHONY: check-floorplan
+check-floorplan: $(B)/4_dpl.odb scripts/check_floorplan.tcl
+	@$(CHECK_ENV) $(CHECK_CMD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log \
+	    | grep -E "^(pass|FAIL)|floorplan check"
+
+# A copy of the placed design with one bank macro turned, on which the check has to fail.
+$(B)/bad/4_dpl_flipped.def: $(B)/4_dpl.odb scripts/flip_macro.py
+	@mkdir -p $(@D)
+	python3 scripts/flip_macro.py $(B)/4_dpl.def $@
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(B)/bad/4_dpl_flipped.def scripts/check_floorplan.tcl
+	@if $(LAYOUT_ENV) CHECK_DEF=$< $(CHECK_CMD) scripts/check_floorplan.tcl > $(B)/bad/check.log 2>&1; then \
+	    echo "the check passed a flipped macro"; exit 1; \
+	else \
+	    grep "^FAIL  macros" $(B)/bad/check.log; echo "the check refused the flipped macro, as it must"; \
+	fi
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(B)/4_dpl.odb
+	signoff run signoff/acn.toml --early $(B)/4_dpl.def
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off, then the flow through scan stitching with its checks.
+SIGNOFF_CI_OUT := build/signoff/ci-function
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow check-floorplan-bad
+
+ci-function:
+	signoff run signoff/acn.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT)
+
+ci-flow: stitch equiv early check-floorplan
