@@ -1,6 +1,6 @@
 // Access-counter migration notifier of one memory partition.
 module acn #(
-  parameter int COALESCE_ENTRIES = 8
+  parameter int COALESCE_ENTRIES = 9
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
