@@ -18,6 +18,9 @@ module acn_tb;
   localparam int WALK = 128;
   localparam int REOPEN_LIMIT = 134;
   localparam int FEWEST_ENTRIES = 4;  // smallest COALESCE_ENTRIES the plan allows
+  localparam int MOST_ENTRIES = 16;
+  localparam int RECORD_SLOTS = 8;    // per-bank record FIFO
+  localparam int FAIR_WAIT = 4;
 
   typedef enum int {MODE_EXACT, MODE_MANUAL, MODE_LOOSE} bank_mode_t;
 
@@ -1287,6 +1290,45 @@ module acn_tb;
     check(status[24:16] == QUEUE_DEPTH, $sformatf("QUEUE_LEVEL %0d with the queue full", status[24:16]));
   endtask
 
+  // The same with every bank: the queue takes an equal share from each, then each record FIFO fills, so
+  // every coalescing buffer is left empty
+  task automatic block_all_banks();
+    logic [31:0] status;
+    longint start_edge;
+    ntf_random_percent = -1;
+    ntf_ready = 1'b0;
+    set_threshold(1);
+    cycles(2);
+    for (int bank = 0; bank < BANKS; bank++) repeat (QUEUE_DEPTH / BANKS) send(bank, fresh_region(bank));
+    ports_idle();
+    start_edge = cycle;
+    do begin
+      cycles(10);
+      read_register(ADDR_STATUS, status);
+    end while (status[24:16] != QUEUE_DEPTH && cycle < start_edge + 400);
+    check(status[24:16] == QUEUE_DEPTH, $sformatf("QUEUE_LEVEL %0d with the queue full", status[24:16]));
+    for (int bank = 0; bank < BANKS; bank++) repeat (RECORD_SLOTS) send(bank, fresh_region(bank));
+    ports_idle();
+    cycles(30);
+  endtask
+
+  // Accesses sent to an entry that waits, summed as the update it must become
+  typedef struct {
+    logic [31:0] region;
+    int count;
+    logic [15:0] bitmap;
+    logic [3:0] source;
+  } waiting_t;
+
+  waiting_t waiting[BANKS][2];
+
+  function automatic void send_waiting(int port, int bank, int slot, int granule, int source);
+    send_word(port, make_request(waiting[bank][slot].region, 4'(granule), 4'(source)));
+    waiting[bank][slot].count++;
+    waiting[bank][slot].bitmap[granule] = 1'b1;
+    waiting[bank][slot].source = 4'(source);
+  endfunction
+
   // Four different banks in every cycle, regions from pools with hot entries
   logic [31:0] pool[BANKS][$];
 
@@ -1401,6 +1443,53 @@ module acn_tb;
     note_figure("notifications_per_cycle", record_rate);
   endtask
 
+  // Records of many counts and bitmaps while the output stage is full: one record a cycle after stalls of
+  // three and two cycles, then two a cycle with ntf_ready random
+  task automatic held_stream();
+    logic [31:0] regions[72];
+    int counts[72];
+    set_threshold(4095);
+    foreach (regions[i]) begin
+      regions[i] = fresh_region(i % 4, 8 + i / 4);
+      counts[i] = 30 + random_below(72);
+    end
+    foreach (regions[i]) for (int k = 0; k < counts[i]; k++) send(i % 4, regions[i], (i + 5 * (k % 3)) % 16);
+    ports_idle();
+    set_threshold(2);
+    fork
+      for (int i = 0; i < 48; i++) begin
+        send(i % 4, regions[i]);
+        @(negedge core_clk);
+      end
+      begin
+        cycles(16);
+        ntf_ready = 1'b0;
+        cycles(3);
+        ntf_ready = 1'b1;
+        cycles(14);
+        ntf_ready = 1'b0;
+        cycles(2);
+        ntf_ready = 1'b1;
+      end
+    join
+    ports_idle();
+    cycles(30);
+    fork
+      for (int i = 48; i < 72; i += 2) begin
+        send(i % 4, regions[i]);
+        send((i + 1) % 4, regions[i + 1]);
+        @(negedge core_clk);
+      end
+      begin
+        cycles(8);
+        ntf_random_percent = 60;
+        cycles(16);
+        ntf_random_percent = -1;
+        ntf_ready = 1'b1;
+      end
+    join
+  endtask
+
   // Accept-to-record latency
   task automatic test_latency();
     int worst;
@@ -1471,6 +1560,7 @@ module acn_tb;
     latencies.delete();
     check(worst <= 12, $sformatf("worst latency %0d", worst));
     note_figure("latency_cycles", worst);
+    held_stream();
   endtask
 
   // Updates to one set and one region at every distance of the forwarding window
@@ -1673,6 +1763,199 @@ module acn_tb;
     ports_idle();
   endtask
 
+  // A blocked bank takes one request for each coalescing entry and two more into the skid buffer of the port
+  task automatic measure_entries(output int entries);
+    int first_count;
+    block_all_banks();
+    first_count = accepted_count[0];
+    repeat (40) send(0, fresh_region(0));
+    cycles(60);
+    port_abort[0] = 1'b1;
+    cycles(2);
+    entries = accepted_count[0] - first_count - 2;
+    check(entries >= FEWEST_ENTRIES && entries <= MOST_ENTRIES,
+          $sformatf("a blocked bank took %0d requests from one port", entries + 2));
+    $display("NOTE cycle %0d: a blocked bank holds %0d entries", cycle, entries);
+    ntf_ready = 1'b1;
+    cycles(400);
+  endtask
+
+  // Every bank blocked with two waiting entries a round. The first takes merges from each lane alone and in
+  // groups, some while lane 0 carries the other region, and both then count past 4095. The first crosses on
+  // arrival and the second hits a way that holds count 1, so that sum passes 4095 too. A round allocates
+  // entries so that the pair moves on by two, and the second entry hits way 0 to 3 in turn.
+  task automatic waiting_rounds();
+    localparam int Threshold = 16;
+    localparam int SaturationCycles = 2 * (COUNT_MAX + 5);
+    logic [31:0] residents[BANKS][16];
+    int first_granule[BANKS];
+    int granule;
+    int bank;
+    int entries;
+    int rounds;
+    int extra;
+    string steps[11];
+    steps = '{".A..", "..A.", "...A", "BAA.", "B..A", ".AAA", "AAAA", "A...", "BBBB", "BA.A", ".BAB"};
+
+    measure_entries(entries);
+    rounds = (entries + 1) / 2;
+    extra = (2 - (QUEUE_DEPTH / BANKS + RECORD_SLOTS + 2)) % entries;
+    if (extra < 0) extra += entries;
+
+    // One resident a way, four to a set
+    set_threshold(Threshold);
+    for (int round = 0; round < rounds; round++)
+      for (int b = 0; b < BANKS; b++) begin
+        residents[b][round] = fresh_region(b, 77 + round / 4);
+        send(b, residents[b][round]);
+      end
+    ports_idle();
+    cycles(20);
+
+    for (int round = 0; round < rounds; round++) begin
+      set_threshold(1);
+      ntf_ready = 1'b1;
+      for (int b = 0; b < BANKS; b++) repeat (extra) send(b, fresh_region(b));
+      ports_idle();
+      cycles(80);
+      block_all_banks();
+      set_threshold(Threshold);
+      cycles(4);
+      for (int b = 0; b < BANKS; b++) set_mode(b, MODE_MANUAL);
+
+      // Lanes alone and in groups, granules 0 to 11 for the first entry and 12 to 15 for the second
+      for (int b = 0; b < BANKS; b++) begin
+        waiting[b][0] = '{fresh_region(b), 0, 16'h0, 4'h0};
+        waiting[b][1] = '{residents[b][round], 0, 16'h0, 4'h0};
+        first_granule[b] = random_below(12);
+        granule = first_granule[b];
+        send_waiting(round % 4, b, 0, granule, random_below(16));
+        ports_idle();
+        send_waiting(0, b, 1, 12, random_below(16));
+        ports_idle();
+        foreach (steps[i]) begin
+          for (int p = 0; p < 4; p++) begin
+            if (steps[i][p] == "A") begin
+              granule = (granule + 1) % 12;
+              send_waiting(p, b, 0, granule, random_below(16));
+            end else if (steps[i][p] == "B") begin
+              send_waiting(p, b, 1, 12 + (i + p) % 4, random_below(16));
+            end
+          end
+          cycles(3);
+        end
+        ports_idle();
+      end
+
+      // Past saturation: one lane a cycle into every bank, three cycles on each entry in turn, so that in each
+      // bank lane 0 is sometimes the last lane before the other entry takes merges
+      for (int t = 0; t < SaturationCycles; t++) begin
+        for (int p = 0; p < 4; p++) begin
+          bank = (p + t) % 4;
+          if ((t / 3) % 2 == 0) send_waiting(p, bank, 0, first_granule[bank], random_below(16));
+          else send_waiting(p, bank, 1, 12 + p, random_below(16));
+        end
+        @(negedge core_clk);
+      end
+      ports_idle();
+
+      // Last access of each entry from one port, which fixes its source
+      for (int b = 0; b < BANKS; b++) begin
+        send_waiting(3, b, 0, first_granule[b], 4 * round + b);
+        send_waiting(2, b, 1, 12, 15 - 4 * round - b);
+      end
+      ports_idle();
+      cycles(10);
+      for (int b = 0; b < BANKS; b++)
+        for (int slot = 0; slot < 2; slot++) begin
+          check(waiting[b][slot].count > COUNT_MAX, "bench: waiting entry below saturation");
+          manual_update(waiting[b][slot].region, waiting[b][slot].count, waiting[b][slot].bitmap,
+                        waiting[b][slot].source, Threshold);
+        end
+      ntf_ready = 1'b1;
+      cycles(400);
+      for (int b = 0; b < BANKS; b++) set_mode(b, MODE_EXACT);
+    end
+    check_statistics("waiting entries");
+  endtask
+
+  // Every lane subset of two or more, one region a cycle, each lane through all sixteen granules
+  task automatic lane_groups();
+    logic [31:0] region;
+    int group;
+    set_threshold(1);
+    group = 0;
+    for (int lanes = 3; lanes < 16; lanes++) begin
+      if ($countones(4'(lanes)) < 2) continue;
+      for (int rotation = 0; rotation < 16; rotation++) begin
+        region = fresh_region(group % 4);
+        for (int p = 0; p < 4; p++) if (lanes[p]) send(p, region, (rotation + 4 * p) % 16);
+        group++;
+        @(negedge core_clk);
+      end
+    end
+    ports_idle();
+    cycles(20);
+    check_statistics("lane groups");
+  endtask
+
+  // Round-robin bound
+  logic [31:0] contended[$];
+  bit fairness_on = 1'b0;
+  int service_wait[4];
+  int worst_wait;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (fairness_on && req_valid[p] && req_ready[p] !== 1'b1) service_wait[p]++;
+      else service_wait[p] = 0;
+      if (service_wait[p] > worst_wait) worst_wait = service_wait[p];
+      // With a credit every cycle one head is granted a cycle and the order moves past every refused port,
+      // so each of four ports is granted, and its skid buffer takes a request, at least once in four cycles
+      if (fairness_on)
+        check(service_wait[p] <= FAIR_WAIT,
+              $sformatf("port %0d waited %0d cycles under contention", p, service_wait[p]));
+    end
+  end
+
+  // Four ports on one bank with distinct regions at threshold 1, in bursts after pauses of 0 to 15 cycles,
+  // then a long burst under the round-robin bound. Every access must come back in exactly one record.
+  task automatic contention(int bank);
+    logic [31:0] region;
+    set_threshold(1);
+    set_mode(bank, MODE_LOOSE);
+    contended.delete();
+    for (int pause = 0; pause < 16; pause++) begin
+      for (int p = 0; p < 4; p++)
+        repeat (1 + pause % 3) begin
+          region = fresh_region(bank);
+          contended.push_back(region);
+          send(p, region);
+        end
+      ports_idle();
+      cycles(pause);
+    end
+    ports_idle();
+    cycles(20);
+    for (int p = 0; p < 4; p++)
+      repeat (24) begin
+        region = fresh_region(bank);
+        contended.push_back(region);
+        send(p, region);
+      end
+    cycles(4);
+    fairness_on = 1'b1;
+    while (port_queue[0].size() > 0 && port_queue[1].size() > 0 && port_queue[2].size() > 0 &&
+           port_queue[3].size() > 0)
+      @(negedge core_clk);
+    fairness_on = 1'b0;
+    ports_idle();
+    cycles(30);
+    foreach (contended[i])
+      check(accounts[account_key(epoch, contended[i])].pending == 0,
+            $sformatf("region %08h: access not in any record at threshold 1", contended[i]));
+  endtask
+
   // Merges within a cycle, across cycles and one cycle apart
   task automatic test_merge();
     logic [31:0] region;
@@ -1682,6 +1965,9 @@ module acn_tb;
     int source;
     logic [15:0] bitmap;
     start(2);
+    waiting_rounds();
+    lane_groups();
+    set_threshold(2);
 
     // Merge into the issuing entry: repeats one cycle apart from one port are two updates
     for (int i = 0; i < 16; i++) begin
@@ -1762,6 +2048,12 @@ module acn_tb;
     cycles(20);
     check_statistics("merges across cycles");
 
+    // Crossbar limits and round-robin order
+    worst_wait = 0;
+    for (int bank = 0; bank < BANKS; bank++) contention(bank);
+    $display("NOTE cycle %0d: longest wait for a port under contention %0d cycles", cycle, worst_wait);
+    check_statistics("contention");
+
     // Four ports on one bank: merging depends on timing
     set_threshold(7);
     set_mode(2, MODE_LOOSE);
@@ -1772,6 +2064,38 @@ module acn_tb;
         if (port_queue[p].size() < 2 && random_below(4) != 0) send(p, regions[random_below(6)]);
       @(negedge core_clk);
     end
+  endtask
+
+  // A blocked bank with two or three free entries is offered four new regions at once, one from each port.
+  // It grants as many as it has free entries, whichever ports are ahead in its order, so the ports take two
+  // requests each into their skid buffers and one more for each grant. A flush then empties the buffers,
+  // and eight trials a bank move the order on.
+  task automatic credit_limits();
+    int entries;
+    int free_entries;
+    int first_count;
+    int taken;
+    measure_entries(entries);
+    block_all_banks();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int trial = 0; trial < 8; trial++) begin
+        free_entries = 2 + trial / 4;
+        repeat (entries - free_entries) send(0, fresh_region(bank));
+        ports_idle();
+        cycles(10);
+        first_count = accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3];
+        for (int p = 0; p < 4; p++) repeat (3) send(p, fresh_region(bank));
+        cycles(30);
+        taken = accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3] - first_count;
+        check(taken == 8 + free_entries, $sformatf("bank %0d with %0d free entries took %0d of 12 new regions",
+                                                   bank, free_entries, taken));
+        for (int p = 0; p < 4; p++) port_abort[p] = 1'b1;
+        cycles(2);
+        flush(1'b1);
+      end
+    ntf_ready = 1'b1;
+    drain();
+    check_statistics("credit limits");
   endtask
 
   // Flush in traffic, with a loaded bank, with the queue full, and with each reset alone
@@ -1819,6 +2143,8 @@ module acn_tb;
     foreach (regions[i]) send(0, regions[i]);
     drain();
     check_statistics("flush of a loaded bank");
+    credit_limits();
+    set_threshold(10);
 
     // Reset starts a flush: flush, then cfg reset alone in traffic, then no second closing of the ports
     fork
@@ -1872,7 +2198,8 @@ module acn_tb;
       end
     join
     expect_no_stall = 1'b0;
-    check(flushes == 5, $sformatf("%0d flushes started, 5 written while idle", flushes));
+    check(flushes == 5 + 8 * BANKS,
+          $sformatf("%0d flushes started, %0d written while idle", flushes, 5 + 8 * BANKS));
   endtask
 
   // ENABLE toggled in traffic
@@ -2152,7 +2479,7 @@ module acn_tb;
     void'($value$plusargs("errors=%d", error_limit));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_mode[bank] = MODE_EXACT;
       arrival_epoch[bank] = 0;
