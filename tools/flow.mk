@@ -83,3 +83,11 @@ $(B)/eqcheck/pass: $(B)/3_stitch.odb $(B)/synth.sum tools/flow.mk tools/eqcheck_
 	    echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; tail -5 eqcheck.log; \
 	    test $$status -eq 0
 	@touch $@
+
+# CLOCK TREE
+# Clock tree commands that take the layout tool's own options.
+CLOCK_HOOK := tools/clock_tree.tcl
+
+# GDS
+# KLayout's Python module merges the cells' layouts into the routed design.
+GDS_CMD = $(PYTHON_EXE)
