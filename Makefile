@@ -29,6 +29,7 @@ SS_LIBS := $(foreach vt,$(VTS),\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -186,3 +187,111 @@ ci-function:
 	signoff run signoff/acn.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT)
 
 ci-flow: stitch equiv early check-floorplan
+
+# CLOCK TREE AND ROUTING
+# These stages load the fast corner beside the slow one, for hold.
+ROUTE_STAGES := $(B)/cts.sum $(B)/5_cts.odb $(B)/grt.sum $(B)/6_grt.odb $(B)/route.sum $(B)/7_route.odb \
+    $(B)/eco.sum $(B)/final/acn.def
+$(ROUTE_STAGES): private LAYOUT_ENV += FF_LIBS="$(FF_LIBS)" CLOCK_HOOK=$(CLOCK_HOOK)
+FLOW_ROUTE := flow/settings_route.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
+    flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON)
+
+$(B)/cts.sum: $(B)/4_dpl.odb flow/cts.tcl flow/macro_clocks.tcl $(CLOCK_HOOK) $(FLOW_ROUTE) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/5_cts.odb: $(B)/cts.sum
+	$(call run_stage,flow/cts.tcl,$(B)/logs/5_cts.log)
+	@cat $(B)/reports/cts_summary.rpt
+
+$(B)/grt.sum: $(B)/5_cts.odb flow/grt.tcl $(FLOW_ROUTE) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/6_grt.odb: $(B)/grt.sum
+	$(call run_stage,flow/grt.tcl,$(B)/logs/6_grt.log)
+	@cat $(B)/reports/grt_summary.rpt
+
+$(B)/route.sum: $(B)/6_grt.odb flow/route.tcl $(FLOW_ROUTE) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/7_route.odb: $(B)/route.sum
+	$(call run_stage,flow/route.tcl,$(B)/logs/7_route.log)
+	@cat $(B)/reports/route_summary.rpt
+
+# The ECO stage repairs what the extracted routes still miss, and writes the final database and DEF.
+$(B)/eco.sum: $(B)/7_route.odb flow/eco.tcl $(FLOW_ROUTE) FORCE
+	$(call sum,$(LAYOUT_ENV))
+$(B)/final/acn.def: $(B)/eco.sum
+	@mkdir -p $(@D)
+	$(call run_stage,flow/eco.tcl,$(B)/logs/8_eco.log)
+	@cat $(B)/reports/eco_summary.rpt
+
+$(B)/final/acn.gds: $(B)/final/acn.def flow/gds.py
+	@echo "gds: $(B)/logs/9_gds.log"
+	@$(LAYOUT_ENV) GDS_DEF=$< GDS_OUT=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt CELL_GDS="$(CELL_GDS)" \
+	    GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_CMD) flow/gds.py > $(B)/logs/9_gds.log 2>&1 \
+	    || { tail -20 $(B)/logs/9_gds.log; exit 1; }
+
+.PHONY: cts grt route eco gds
+cts: $(B)/5_cts.odb
+grt: $(B)/6_grt.odb
+route: $(B)/7_route.odb
+eco: $(B)/final/acn.def
+gds: $(B)/final/acn.gds
+
+# The fakeregfile has no layout of its own and stays an empty cell.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+# Feed points of the IR drop, where the block's M7 straps cross the top level's M8 straps of one rail.
+signoff/acn.sources.toml: $(B)/final/acn.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+runs/acn_routed.png: $(B)/final/acn.def flow/picture.tcl
+	@echo "picture: $@"
+	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(B)/logs/picture_routed.log; exit 1; }
+
+# CLOCK SKEW
+# Every sink of core_clk, macros included, at each corner against the skew target.
+SKEW_TARGET := 80
+SKEW_ENV = $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" SKEW_TARGET=$(SKEW_TARGET)
+
+.PHONY: skew skew-bad
+skew: $(B)/final/acn.def scripts/clock_skew.tcl
+	@for corner in slow fast; do \
+	    $(SKEW_ENV) SKEW_DEF=$< SKEW_CORNER=$$corner $(CHECK_CMD) scripts/clock_skew.tcl > $(B)/logs/skew_$$corner.log 2>&1 \
+	        || { grep -E "^(FAIL|Error)" $(B)/logs/skew_$$corner.log; exit 1; }; \
+	    grep -E "^(pass|slow|fast)" $(B)/logs/skew_$$corner.log; \
+	done
+
+# A copy of the final design with one macro clock pin behind a chain of buffers, on which the check has to fail.
+$(B)/bad/acn_late_macro.def: $(B)/final/acn.def scripts/late_macro_clock.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) SKEW_DEF=$< BAD_DEF=$@ $(CHECK_CMD) scripts/late_macro_clock.tcl > $(B)/bad/late_macro.log 2>&1 \
+	    || { tail -20 $(B)/bad/late_macro.log; exit 1; }
+
+skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
+	@if $(SKEW_ENV) SKEW_DEF=$< SKEW_CORNER=slow $(CHECK_CMD) scripts/clock_skew.tcl > $(B)/bad/skew.log 2>&1; then \
+	    echo "the skew check passed a late macro clock"; exit 1; \
+	else \
+	    grep "^FAIL  skew" $(B)/bad/skew.log; echo "the skew check refused the late macro clock, as it must"; \
+	fi
+
+# SIGN-OFF
+# The whole flow from a clean build to GDS, the sign-off command in full, then the project's own checks.
+OWN_CHECKS := skew
+SIGNOFF_OUT := build/signoff/acn
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff signoff-run own-checks own-checks-bad
+# The own checks run whatever the verdict, and the target fails if either part failed.
+SIGNOFF_ARGS :=
+
+signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png
+	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
+
+signoff-run:
+	signoff run signoff/acn.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+own-checks: $(OWN_CHECKS)
+own-checks-bad: skew-bad
+
+# The project's own checks of scan, reset, SLVT share, utilization and outline.
+include checks.mk

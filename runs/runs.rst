@@ -27,3 +27,33 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - not routed
      - 13,515
      - Trial placement
+   * - first route
+     - working tree
+     - detailed route, does not close
+     - +19.9 (global route)
+     - 0
+     - +4.8 (global route)
+     - 0
+     - 3,436
+     - 14,010
+     - Clock tree and first route
+   * - routed, M5 kept off the macro pin columns
+     - working tree
+     - detailed route, fill, extracted
+     - +41.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 14,008
+     - Clock tree and first route
+   * - first sign-off
+     - working tree
+     - GDS, sign-off in full
+     - +56.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,008
+     - First sign-off run

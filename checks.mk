@@ -1,0 +1,145 @@
+# OWN CHECKS
+# They read the final DEF and a netlist written from it, and build neither, so that they never start the
+# layout flow. Another stage can be given, as in
+# make own-checks OWN_NETLIST=build/acn/3_stitch.v OWN_DEF=build/acn/4_dpl.def
+CHECKS_DIR := build/checks
+OWN_DEF ?= $(B)/final/acn.def
+OWN_NETLIST ?= $(CHECKS_DIR)/netlist/$(basename $(notdir $(OWN_DEF))).v
+MACRO_MODEL := macros/fakeregfile_128x64.sv
+
+include tools/checks.mk
+
+# The routed design is kept as a DEF alone, so its netlist is written here whenever the DEF is newer.
+$(CHECKS_DIR)/netlist/%.v: FORCE
+	@mkdir -p $(@D)
+	@test -f $(OWN_DEF) || { echo "$(OWN_DEF) is missing"; exit 1; }
+	@if [ ! $@ -nt $(OWN_DEF) ]; then \
+	    echo "netlist: $@ from $(OWN_DEF)"; \
+	    $(LAYOUT_ENV) NETLIST_DEF=$(OWN_DEF) NETLIST_OUT=$@ $(CHECK_CMD) scripts/write_netlist.tcl > $@.log 2>&1 \
+	        || { tail -20 $@.log; rm -f $@; exit 1; }; \
+	fi
+
+# $(call refused,COMMAND,LOG,MESSAGE) runs a check on a bad input, which must fail with the message.
+define refused
+	@mkdir -p $(dir $(strip $(2)))
+	@if { $(1); } > $(strip $(2)) 2>&1; then echo "$(strip $(2)): the check passed a bad input"; exit 1; fi
+	@grep -m 3 -E '$(strip $(3))' $(2) || { echo "$(strip $(2)): the check failed, but not with '$(strip $(3))'"; \
+	    tail -5 $(2); exit 1; }
+	@echo "$(strip $(2)): refused, as it must be"
+endef
+
+# CELL MODELS
+# The kit models only the R cells. Copies renamed for the L and SL cells are made at run time.
+CELL_DIR := $(CHECKS_DIR)/cells
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_MODELS := $(CELL_DIR)/models.f
+
+$(CELL_MODELS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for vt in R L SL; do \
+	    for model in $^; do \
+	        copy=$(@D)/$${vt}_$$(basename $$model); \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
+	        echo $$copy >> $@.new; \
+	    done; \
+	done
+	@mv $@.new $@
+
+# SCAN SHIFT
+# The testbench learns each chain's length and inversion from the shift itself. The flop count comes from
+# the netlist, so a flop left out of every chain is seen.
+scan_shift = flops=$$(grep -cE '^\s*SDF[HL]x' $(1)) && \
+    $(call netlist_sim,$(1),scripts/scan_shift_tb.sv,scan_shift_tb,+flops=$$flops)
+
+.PHONY: check-scan
+check-scan: $(CELL_MODELS) $(OWN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@echo "scan shift: $(OWN_NETLIST), $(CHECKS_DIR)/scan/shift.log"
+	@{ $(call scan_shift,$(OWN_NETLIST)); } > $(CHECKS_DIR)/scan/shift.log 2>&1 \
+	    || { tail -25 $(CHECKS_DIR)/scan/shift.log; exit 1; }
+	@grep '^scan shift: PASS' $(CHECKS_DIR)/scan/shift.log
+
+.PHONY: check-scan-bad
+check-scan-bad: $(CELL_MODELS) $(OWN_NETLIST) scripts/netlist_fault.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@for fault in swap-scan open-scan; do \
+	    python3 scripts/netlist_fault.py $$fault $(OWN_NETLIST) $(CHECKS_DIR)/bad/$$fault.v; \
+	done
+	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/swap-scan.v),$(CHECKS_DIR)/bad/swap-scan.log,\
+	    chain [25] cycle)
+	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/open-scan.v),$(CHECKS_DIR)/bad/open-scan.log,\
+	    stayed unknown)
+
+# RESET FROM AN UNKNOWN STATE
+# Three orders of the resets, each from an unknown start, on the netlist and on the RTL.
+RESET_ORDERS := both core_first cfg_first
+
+.PHONY: check-reset-x
+check-reset-x: $(CELL_MODELS) $(OWN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@echo "reset x: $(OWN_NETLIST) and the RTL, $(CHECKS_DIR)/reset_x/"
+	@for order in $(RESET_ORDERS); do \
+	    log=$(CHECKS_DIR)/reset_x/netlist_$$order.log; \
+	    $(call netlist_sim,$(OWN_NETLIST),scripts/reset_x_tb.sv,reset_x_tb,+order=$$order) > $$log 2>&1 \
+	        || { tail -25 $$log; exit 1; }; \
+	    echo "netlist: $$(grep '^reset x: PASS' $$log)"; \
+	    log=$(CHECKS_DIR)/reset_x/rtl_$$order.log; \
+	    $(call rtl_sim,scripts/reset_x_tb.sv,reset_x_tb,+order=$$order) > $$log 2>&1 \
+	        || { tail -25 $$log; exit 1; }; \
+	    echo "RTL:     $$(grep '^reset x: PASS' $$log)"; \
+	done
+
+.PHONY: check-reset-x-bad
+check-reset-x-bad: $(CELL_MODELS) $(OWN_NETLIST) scripts/netlist_fault.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/netlist_fault.py hold-ready $(OWN_NETLIST) $(CHECKS_DIR)/bad/hold-ready.v
+	$(call refused,$(call netlist_sim,$(CHECKS_DIR)/bad/hold-ready.v,scripts/reset_x_tb.sv,reset_x_tb,+order=both),\
+	    $(CHECKS_DIR)/bad/hold-ready.log,req_ready is)
+
+# SLVT SHARE
+SLVT_INPUT ?= $(OWN_DEF)
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	@tclsh scripts/check_slvt.tcl $(SLVT_INPUT)
+
+check-slvt-bad:
+	$(call refused,tclsh scripts/check_slvt.tcl tests/cases/slvt_share.def,$(CHECKS_DIR)/bad/slvt.log,FAIL +slvt share)
+
+# UTILIZATION, OUTLINE AND PIN SIDES
+# The floorplan check judges its utilization against the placed target and exits 1 on the final design, so
+# its exit status is passed over and only its outline and pin lines are taken.
+.PHONY: check-util check-util-bad check-outline check-outline-bad
+check-util:
+	@mkdir -p $(CHECKS_DIR)
+	@$(LAYOUT_ENV) CHECK_DEF=$(OWN_DEF) $(CHECK_CMD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
+	    || { grep -E '^FAIL|ERROR' $(CHECKS_DIR)/utilization.log || tail -5 $(CHECKS_DIR)/utilization.log; exit 1; }
+	@grep '^pass  utilization' $(CHECKS_DIR)/utilization.log
+
+check-util-bad:
+	$(call refused,$(LAYOUT_ENV) CHECK_DEF=tests/cases/utilization_low.def $(CHECK_CMD) scripts/check_utilization.tcl,\
+	    $(CHECKS_DIR)/bad/utilization.log,FAIL +utilization)
+
+outline_check = $(LAYOUT_ENV) CHECK_DEF=$(1) $(CHECK_CMD) scripts/check_floorplan.tcl > $(2) 2>&1 || true; \
+    grep -E '^(pass|FAIL)  (outline|pins):' $(2); \
+    test $$(grep -cE '^pass  (outline|pins):' $(2)) -eq 2
+
+check-outline:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "outline and pins: $(OWN_DEF), $(CHECKS_DIR)/outline.log"
+	@$(call outline_check,$(OWN_DEF),$(CHECKS_DIR)/outline.log) \
+	    || { echo "outline or pin sides failed, or the check did not reach them"; exit 1; }
+
+check-outline-bad: scripts/turn_outline.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/turn_outline.py $(OWN_DEF) $(CHECKS_DIR)/bad/turned.def
+	$(call refused,$(call outline_check,$(CHECKS_DIR)/bad/turned.def,$(CHECKS_DIR)/bad/turned.check.log),\
+	    $(CHECKS_DIR)/bad/turned.log,FAIL +(outline|pins))
+
+# ALL
+.PHONY: own-checks own-checks-bad
+own-checks: check-scan check-reset-x check-slvt check-util check-outline
+own-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-util-bad check-outline-bad

@@ -1,0 +1,14 @@
+# CLOCK TREE
+set clock_max_skew 40                    ;# ps, the tree of each clock on its own
+set clock_wire_layer M5
+set macro_clock_pins {rclk wclk}
+set macro_clock_lead 45                  ;# ps, macro clock pins ahead of the register mean at the slow corner
+set macro_clock_buffers {BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set macro_clock_reach 40                 ;# um, farthest tap of the register tree for a macro's buffer
+set delay_buffer BUFx2_ASAP7_75t_R
+set clock_repair_skew 25                 ;# ps, aim of the second pass over the tree with the macros hung on
+
+# ROUTING
+set pin_column_margin 0.06               ;# um, M5 kept clear either side of a macro's pin column
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set extraction_rules rcx_patterns.rules  ;# in the platform folder
