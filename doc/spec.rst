@@ -243,9 +243,29 @@ reset.
 Size
 ----
 
-``COALESCE_ENTRIES`` sets the coalescing buffer, which moves size more than anything else. Its value is set
-from the first synthesis to come nearest the planned 48,000 cells, and the measured counts are in the run
-records.
+``COALESCE_ENTRIES`` sets the coalescing buffer, which moves size more than anything else. Synthesis of the
+full design counted these cells, buffers and ties aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - COALESCE_ENTRIES
+     - 8
+     - 9
+     - 10
+     - 12
+     - 16
+   * - cells
+     - 44,935
+     - 47,419
+     - 49,618
+     - 54,928
+     - 63,882
+
+Nine entries come nearest the planned 48,000 cells and are the RTL's default. At that size the four
+coalescing buffers take 21,820 cells, the update pipelines 14,704, the record FIFOs 2,528, the statistics
+1,872 and the notification queue 1,752. The design has 11,362 flops and 181 clock gates. Four entries would
+already sustain one lane a cycle, so the extra entries absorb bursts of several ports to one bank.
 
 Floorplan
 ---------
@@ -253,8 +273,9 @@ Floorplan
 The outline is a rectangle 1.6 times as tall as it is wide. Sign-off counts routed cells, taps and macros
 over the core, so the outline is sized for 56% after layout, when repair, hold buffers and the clock tree have
 added 8 to 24% to the scan netlist's cell area. With 5,057 um2 of macros, about 7,650 um2 of cells at
-synthesis, 12% growth and 220 um2 of taps, the first estimate is 124 x 199 um. The outline is fixed at RTL
-freeze from the measured area.
+synthesis, 12% growth and 220 um2 of taps, the first estimate was 124 x 199 um. The flow derives the outline
+from the synthesized netlist with every flop counted at its scan twin's area: 7,931 um2 of scan cells and
+5,056 um2 of macros give a die of 126.8 x 204.1 um (1.61:1), and the routed core is 54.9% full.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +319,13 @@ Routing uses M1 to M7. M8 and M9 carry the top level's power.
 Clock tree, scan and clock gates
 --------------------------------
 
-``core_clk`` enters at the south centre and drives about 12,000 flops, some hundreds of clock gates and 18
-macros. The macro clock pins are taken off the tree builder's macro tree and hung on the register tree at a
-point that clocks them about 45 ps early, which covers their 50 ps hold at the inputs without thousands of
-hold buffers and gives the read path the same time. Every sink, macros included, stays within the 80 ps skew
-target, which our own script measures.
+``core_clk`` enters at the south centre and drives 11,307 flops, 181 clock gates and 18 macros. The macro
+clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind
+its own buffer, at a tap that clocks them about 45 ps early. That covers their 50 ps hold at the inputs
+without thousands of hold buffers and gives the read path the same time. After the tree is evened out with
+the macros on it, they lead the register mean by 29 to 47 ps at SS and 14 to 34 ps at FF. The routed
+insertion delay is 322 ps at SS and 179 ps at FF, and every sink, macros included, lies within 61 ps at SS,
+against the 80 ps target, by our own script.
 
 Every register group with an enable has an ``acn_clock_gate`` instance in the RTL. Synthesis maps plain
 flops. The layout flow swaps every flop for a scan flop after the floorplan and stitches 16 chains by
