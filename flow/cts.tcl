@@ -81,6 +81,27 @@ puts [format "cfg_clk balance: %d buffers, %d crossing core_clk registers at %.1
 # repair is kept off the tree (-skip_last_gasp), which it had skewed by 25 ps.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# PORT BUFFERS
+# Every port that switches gets a buffer at its pin ahead of repair. buffer_ports leaves out scan_en
+# because the constraints hold it at 0, so its buffer is put in by hand.
+buffer_ports -inputs -outputs
+set scan_enable_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set scan_enable_at [list \
+    [expr {max([$scan_enable_box xMin], [$core_box xMin]) / double($dbu)}] \
+    [expr {max([$scan_enable_box yMin], [$core_box yMin]) / double($dbu)}]]
+insert_buffer -buffer_cell $scan_enable_buffer -net [[[$block findBTerm scan_en] getNet] getName] \
+    -location $scan_enable_at -buffer_name scan_en_port -net_name scan_en_port
+
+# Setup repair put an inverter pair between scan_in[9] and its buffer, so the nets from the ports to their
+# buffers are kept from every later repair.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk cfg_clk}} continue
+    $net setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

@@ -19,9 +19,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # MACRO GRID
-# The M5 straps run over the macros and take their M4 supply rails.
+# The macros' own M5 straps take their M4 supply rails and meet the core's M6 straps. VDD takes the
+# outer two and the middle one of the five.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -nets {VDD VSS} -width [dict get $macro_m5_strap width] \
+    -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \
+    -offset [dict get $macro_m5_strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

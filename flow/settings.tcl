@@ -28,10 +28,18 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25                      ;# um
 
 # POWER GRID
+# The macros draw 153 of the 169 mW (12 mA each), and each rail is fed only where its M7 straps cross the
+# top level's M8 straps of that rail, every 40 um in y. M7 is at 0.544 um, the widest in its width table,
+# and at a 10.8 um pitch the drop was 31 mV (4.4%). Halving the pitch doubles the straps and their feed
+# points, which alone left 3.3%. Over each macro one 0.12 um M5 strap a rail took the 12 mA through six
+# crossings of two V5 cuts. The macros now get five 0.6 um M5 straps of their own, 0.88 um clear of both
+# edges for the pins, with ten cuts at each M4 rail and M6 crossing, and M6 at half the pitch crosses
+# them twice as often. Both rails then estimate at 1.8%.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.16}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 2.16}
+set macro_m5_strap {width 0.6 spacing 0.9 pitch 3.0 offset 1.18}
 set m6_m7_cut_pitch {0.078 0.078}        ;# um, keeps V6 cuts 46 nm apart
 
 # ROUTING

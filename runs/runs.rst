@@ -57,3 +57,23 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,008
      - First sign-off run
+   * - ports buffered, grid strengthened
+     - working tree
+     - detailed route, fill, extracted
+     - +24.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 13,960
+     - Port buffers and a stronger grid
+   * - second sign-off
+     - working tree
+     - GDS, sign-off in full
+     - +37.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 13,960
+     - Port buffers and a stronger grid
