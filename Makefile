@@ -295,3 +295,4 @@ own-checks-bad: skew-bad
 
 # The project's own checks of scan, reset, SLVT share, utilization and outline.
 include checks.mk
+include views.mk
