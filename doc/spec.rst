@@ -323,9 +323,9 @@ Clock tree, scan and clock gates
 clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind
 its own buffer, at a tap that clocks them about 45 ps early. That covers their 50 ps hold at the inputs
 without thousands of hold buffers and gives the read path the same time. After the tree is evened out with
-the macros on it, they lead the register mean by 29 to 47 ps at SS and 14 to 34 ps at FF. The routed
-insertion delay is 322 ps at SS and 179 ps at FF, and every sink, macros included, lies within 61 ps at SS,
-against the 80 ps target, by our own script.
+the macros on it, they lead the register mean by 37 to 48 ps at SS and 20 to 32 ps at FF. The routed
+insertion delay is 309 ps at SS and 175 ps at FF, and every sink, macros included, lies within 67 ps at SS
+and 41 ps at FF, against the 80 ps target, by our own script.
 
 Every register group with an enable has an ``acn_clock_gate`` instance in the RTL. Synthesis maps plain
 flops. The layout flow swaps every flop for a scan flop after the floorplan and stitches 16 chains by
@@ -339,9 +339,21 @@ horizontally, and M7 vertical straps are the block's supply pins. M8 and M9 belo
 
 The top's M8 straps run east-west, one pair of VDD and VSS every 40 um, VDD at y = 10 + 40k um and VSS at
 y = 30 + 40k um. The static drop is computed with each rail fed only where its M7 straps cross the top's M8
-straps of the same rail. The limit is 3% per rail (21 mV at 0.70 V) with 3 mW per macro, which is 54 mW from
-the macros alone. The top's M8 and M9 add their own drop, so the grid is designed for 2% from the M7 pins,
-and the integration notes leave 1% to the top.
+straps of the same rail. The limit is 3% per rail (21 mV at 0.70 V) with 3 mW per macro. The top's M8 and M9
+add their own drop, so the grid is designed for 2% from the M7 pins, and the integration notes leave 1% to
+the top.
+
+Sign-off adds the 3 mW to each macro's own Liberty power, so the macros draw 153 mW of the block's 169 mW in
+the workload. For that current the grid has:
+
+* M7 straps of 0.544 um, the widest that the layer allows, at a 5.4 um pitch, which also doubles the feed
+  points;
+* M6 straps of 0.288 um at a 2.7 um pitch;
+* over each macro, five M5 straps of 0.6 um of its own, clear of the pin column in either orientation, each
+  joined to the macro's M4 rails and to M6 with ten cuts.
+
+The routed design drops 1.69% on VDD and 1.75% on VSS. The worst places are the north end of bank 3, which
+is fed from one side only, and the queue macros.
 
 Timing budgets
 --------------

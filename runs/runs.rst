@@ -28,7 +28,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 13,515
      - Trial placement
    * - first route
-     - working tree
+     - 1e96923
      - detailed route, does not close
      - +19.9 (global route)
      - 0
@@ -38,7 +38,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 14,010
      - Clock tree and first route
    * - routed, M5 kept off the macro pin columns
-     - working tree
+     - 1e96923
      - detailed route, fill, extracted
      - +41.3
      - 0
@@ -48,7 +48,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 14,008
      - Clock tree and first route
    * - first sign-off
-     - working tree
+     - 1e96923
      - GDS, sign-off in full
      - +56.0
      - 0
@@ -58,7 +58,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 14,008
      - First sign-off run
    * - ports buffered, grid strengthened
-     - working tree
+     - 49eb7f9
      - detailed route, fill, extracted
      - +24.8
      - 0
@@ -68,7 +68,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 13,960
      - Port buffers and a stronger grid
    * - second sign-off
-     - working tree
+     - 49eb7f9
      - GDS, sign-off in full
      - +37.5
      - 0
