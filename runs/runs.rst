@@ -28,7 +28,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 13,515
      - Trial placement
    * - first route
-     - 1e96923
+     - before 1e96923
      - detailed route, does not close
      - +19.9 (global route)
      - 0
@@ -58,7 +58,7 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 14,008
      - First sign-off run
    * - ports buffered, grid strengthened
-     - 49eb7f9
+     - before 49eb7f9
      - detailed route, fill, extracted
      - +24.8
      - 0
