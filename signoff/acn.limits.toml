@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 96000                      # ceiling, twice the estimate of about 48,000 cells
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [limits]
@@ -85,3 +85,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# OUTLINE
+# The die that 56% utilization gives at 1.6:1 for the routed design's cells, taps and macros (13,960 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 25300
