@@ -119,9 +119,12 @@ check-util:
 	    || { grep -E '^FAIL|ERROR' $(CHECKS_DIR)/utilization.log || tail -5 $(CHECKS_DIR)/utilization.log; exit 1; }
 	@grep '^pass  utilization' $(CHECKS_DIR)/utilization.log
 
+# The second case is 55.0% full, which the old tolerance of two points either side passed.
 check-util-bad:
 	$(call refused,$(LAYOUT_ENV) CHECK_DEF=tests/cases/utilization_low.def $(CHECK_CMD) scripts/check_utilization.tcl,\
 	    $(CHECKS_DIR)/bad/utilization.log,FAIL +utilization)
+	$(call refused,$(LAYOUT_ENV) CHECK_DEF=tests/cases/utilization_short.def $(CHECK_CMD) scripts/check_utilization.tcl,\
+	    $(CHECKS_DIR)/bad/utilization_short.log,FAIL +utilization: 55.0%)
 
 outline_check = $(LAYOUT_ENV) CHECK_DEF=$(1) $(CHECK_CMD) scripts/check_floorplan.tcl > $(2) 2>&1 || true; \
     grep -E '^(pass|FAIL)  (outline|pins):' $(2); \

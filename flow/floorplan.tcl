@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {($cell_area * $layout_growth + $tap_area_estimate + $macro_area) / $layout_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $outline_aspect) / $x_grid) * $x_grid}]
-set core_height [expr {ceil($core_width * $outline_aspect / $y_grid) * $y_grid}]
+# Rounding both sides up cost half a point of utilization. The height is rounded up to the row grid and the
+# width down to the site grid, so the routed design lands at the target or just above it.
+set core_height [expr {ceil(sqrt($core_area * $outline_aspect) / $y_grid) * $y_grid}]
+set core_width [expr {floor($core_area / $core_height / $x_grid) * $x_grid}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: scan cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \

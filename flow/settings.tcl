@@ -1,8 +1,8 @@
 # OUTLINE
 set outline_aspect 1.6                   ;# height over width, long side north-south
 set layout_utilization 0.56              ;# cells, taps and macros over the core after routing
-set layout_growth 1.12                   ;# repair, hold buffers and clock tree on the scan netlist
-set tap_area_estimate 220                ;# um2
+set layout_growth 1.102                  ;# repair, hold buffers, port buffers and clock tree on the scan netlist
+set tap_area_estimate 161                ;# um2
 set core_margin 0.54                     ;# um, each side
 set x_grid 0.432                         ;# um, common step of the sites and the M5 tracks
 set y_grid 2.16                          ;# um, common step of the rows and the M4 tracks

@@ -7,7 +7,8 @@ read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tolerance 0.02                       ;# either side of the target, as a share of the core
+set utilization_floor 0.555             ;# die cost: at most half a point below the target
+set utilization_ceiling 0.58            ;# two points above it, where routing starts to crowd
 
 # AREAS
 # Fill and decap cells do not count, as sign-off counts cells, taps and macros.
@@ -36,10 +37,11 @@ if {$core_width * $core_height <= 0} {
 # VERDICT
 dict with areas {}
 set utilization [expr {($cells + $taps + $macros) / ($core_width * $core_height)}]
-set detail [format "%.1f%% (target %.0f%% +/- %.0f%%), cells %.1f um2, taps %.1f um2, macros %.1f um2" \
-    [expr {100 * $utilization}] [expr {100 * $layout_utilization}] [expr {100 * $tolerance}] $cells $taps $macros]
+set detail [format "%.1f%% (target %.0f%%, at least %.1f%%, at most %.0f%%), cells %.1f um2, taps %.1f um2, macros %.1f um2" \
+    [expr {100 * $utilization}] [expr {100 * $layout_utilization}] [expr {100 * $utilization_floor}] \
+    [expr {100 * $utilization_ceiling}] $cells $taps $macros]
 append detail [format " over a core of %.1f x %.1f um, fill %.1f um2 left out" $core_width $core_height $fill]
-if {abs($utilization - $layout_utilization) > $tolerance} {
+if {$utilization < $utilization_floor || $utilization > $utilization_ceiling} {
     puts "FAIL  utilization: $detail"
     exit 1
 }
