@@ -50,28 +50,37 @@ $(CELL_MODELS): $(KIT_MODELS)
 
 # SCAN SHIFT
 # The testbench learns each chain's length and inversion from the shift itself. The flop count comes from
-# the netlist, so a flop left out of every chain is seen.
+# the netlist, so a flop left out of every chain is seen. Loads coded by chain and position then compare
+# every flop with its place in the order file of the stitching stage, which is turned into an include here.
+SCAN_ORDER ?= $(B)/scan_chains.txt
+
+# $(call scan_shift,NETLIST,INCLUDE_DIR)
 scan_shift = flops=$$(grep -cE '^\s*SDF[HL]x' $(1)) && \
-    $(call netlist_sim,$(1),scripts/scan_shift_tb.sv,scan_shift_tb,+flops=$$flops)
+    python3 scripts/scan_order.py $(SCAN_ORDER) $(2)/scan_order.svh && \
+    $(call netlist_sim,$(1),scripts/scan_shift_tb.sv,scan_shift_tb,+incdir+$(2) +flops=$$flops)
 
 .PHONY: check-scan
-check-scan: $(CELL_MODELS) $(OWN_NETLIST)
+check-scan: $(CELL_MODELS) $(OWN_NETLIST) $(SCAN_ORDER) scripts/scan_order.py
 	@mkdir -p $(CHECKS_DIR)/scan
-	@echo "scan shift: $(OWN_NETLIST), $(CHECKS_DIR)/scan/shift.log"
-	@{ $(call scan_shift,$(OWN_NETLIST)); } > $(CHECKS_DIR)/scan/shift.log 2>&1 \
+	@echo "scan shift: $(OWN_NETLIST) in the order of $(SCAN_ORDER), $(CHECKS_DIR)/scan/shift.log"
+	@{ $(call scan_shift,$(OWN_NETLIST),$(CHECKS_DIR)/scan); } > $(CHECKS_DIR)/scan/shift.log 2>&1 \
 	    || { tail -25 $(CHECKS_DIR)/scan/shift.log; exit 1; }
+	@grep -E '^scan order: [0-9]+ of' $(CHECKS_DIR)/scan/shift.log
 	@grep '^scan shift: PASS' $(CHECKS_DIR)/scan/shift.log
 
+# The reordered netlist keeps every chain's length and inversion, so only the loads can see it.
 .PHONY: check-scan-bad
-check-scan-bad: $(CELL_MODELS) $(OWN_NETLIST) scripts/netlist_fault.py
-	@mkdir -p $(CHECKS_DIR)/bad
-	@for fault in swap-scan open-scan; do \
+check-scan-bad: $(CELL_MODELS) $(OWN_NETLIST) $(SCAN_ORDER) scripts/netlist_fault.py scripts/scan_order.py
+	@mkdir -p $(CHECKS_DIR)/bad/scan
+	@for fault in swap-scan open-scan reorder-scan; do \
 	    python3 scripts/netlist_fault.py $$fault $(OWN_NETLIST) $(CHECKS_DIR)/bad/$$fault.v; \
 	done
-	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/swap-scan.v),$(CHECKS_DIR)/bad/swap-scan.log,\
-	    chain [25] cycle)
-	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/open-scan.v),$(CHECKS_DIR)/bad/open-scan.log,\
-	    stayed unknown)
+	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/swap-scan.v,$(CHECKS_DIR)/bad/scan),\
+	    $(CHECKS_DIR)/bad/swap-scan.log,chain [25] cycle)
+	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/open-scan.v,$(CHECKS_DIR)/bad/scan),\
+	    $(CHECKS_DIR)/bad/open-scan.log,stayed unknown)
+	$(call refused,$(call scan_shift,$(CHECKS_DIR)/bad/reorder-scan.v,$(CHECKS_DIR)/bad/scan),\
+	    $(CHECKS_DIR)/bad/reorder-scan.log,scan order: chain 3 position (10|20))
 
 # RESET FROM AN UNKNOWN STATE
 # Three orders of the resets, each from an unknown start, on the netlist and on the RTL.
