@@ -21,16 +21,16 @@ proc extract {name} {
 extract 7_route
 
 # REPAIR
-# Only where the extracted routes miss setup or hold: the fillers make way, the changed nets are routed again,
-# and the rows are filled once more.
+# Only where the extracted routes miss setup, or keep less hold than the routed margin: the fillers make way,
+# the changed nets are routed again, and the rows are filled once more.
 set setup [worst_slack max slow]
 set hold [tcl::mathfunc::min [worst_slack min slow] [worst_slack min fast]]
 puts [format "eco: setup %.1f ps, hold %.1f ps on the extracted routes" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $routed_hold_margin} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -verbose 1

@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 # REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -8,6 +8,12 @@ set macro_clock_reach 40                 ;# um, farthest tap of the register tre
 set delay_buffer BUFx2_ASAP7_75t_R
 set clock_repair_skew 25                 ;# ps, aim of the second pass over the tree with the macros hung on
 
+# HOLD
+# Revision B re-times the moved ports from the routed base, and at 56% the fast corner came out at +3.3 ps with
+# no margin asked for. Hold repair after global route aims further, for the extraction and the ECO to spend.
+set hold_margin 6                        ;# ps, aim of hold repair on global and detailed routes
+set routed_hold_margin 5                 ;# ps, below which the ECO stage repairs the extracted routes
+
 # ROUTING
 set pin_column_margin 0.06               ;# um, M5 kept clear either side of a macro's pin column
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
