@@ -740,6 +740,8 @@ module acn_tb;
     logic [31:0] mask;
     longint stamp;
     int counter;
+    int unsigned low;                 // counter bounds at the address handshake
+    int unsigned high;
   } read_expect_t;
 
   read_expect_t read_expect;
@@ -815,30 +817,37 @@ module acn_tb;
       default: begin
         item.counter = acn_register_model::counter_index(address);
         if (!(core_in_reset && now >= reset_first_edge + 3)) item.mask = '0;
+        counter_bounds(item);
       end
     endcase
     return item;
   endfunction
 
+  // The bounds are taken at the address handshake, because a response held back by rready can outlast the
+  // 32-cycle history.
+  function automatic void counter_bounds(inout read_expect_t item);
+    item.low = 0;
+    item.high = 32'hFFFF_FFFF;
+    if (item.stamp < 12) return;
+    if (item.counter < 4) begin
+      item.low = accepted_ring[item.counter][(item.stamp - 12) % 32];
+      item.high = accepted_ring[item.counter][(item.stamp - 1) % 32];
+    end else if (item.counter == 4) begin
+      item.low = malformed_ring[(item.stamp - 12) % 32];
+      item.high = malformed_ring[(item.stamp - 1) % 32];
+    end else if (item.counter == 10) begin
+      item.low = records_ring[(item.stamp - 2) % 32];
+    end
+  endfunction
+
   // Counter reads in traffic: within what the bench has seen in the last cycles
   function automatic void check_counter_range(read_expect_t item, logic [31:0] data);
-    int unsigned low;
-    int unsigned high;
     if (item.counter < 0 || item.mask != 0) return;
     if (core_in_reset || item.stamp < reset_first_edge + 40 || reset_release_edge < 0 ||
         item.stamp < reset_release_edge + 40) return;
-    if (item.counter < 4) begin
-      low = accepted_ring[item.counter][(item.stamp - 12) % 32];
-      high = accepted_ring[item.counter][(item.stamp - 1) % 32];
-    end else if (item.counter == 4) begin
-      low = malformed_ring[(item.stamp - 12) % 32];
-      high = malformed_ring[(item.stamp - 1) % 32];
-    end else if (item.counter == 10) begin
-      low = records_ring[(item.stamp - 2) % 32];
-      high = 32'hFFFF_FFFF;
-    end else return;
-    check(data >= low && data <= high,
-          $sformatf("counter %03h read %0d outside %0d to %0d", item.address, data, low, high));
+    if (item.counter > 4 && item.counter != 10) return;
+    check(data >= item.low && data <= item.high,
+          $sformatf("counter %03h read %0d outside %0d to %0d", item.address, data, item.low, item.high));
   endfunction
 
   always @(posedge cfg_clk) begin
