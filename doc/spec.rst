@@ -271,11 +271,44 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as tall as it is wide. Sign-off counts routed cells, taps and macros
-over the core, so the outline is sized for 56% after layout, when repair, hold buffers and the clock tree have
-added 8 to 24% to the scan netlist's cell area. With 5,057 um2 of macros, about 7,650 um2 of cells at
-synthesis, 12% growth and 220 um2 of taps, the first estimate was 124 x 199 um. The flow derives the outline
-from the synthesized netlist with every flop counted at its scan twin's area: 7,931 um2 of scan cells and
-5,056 um2 of macros give a die of 126.8 x 204.1 um (1.61:1), and the routed core is 54.9% full.
+over the core, so the outline is sized for 56% after layout. The plan's first estimate took 12% of layout
+growth over the scan netlist. The first routed layout measured 10.2% (repair, hold and port buffers and the
+clock tree), and the flow now derives the outline from the synthesized netlist with that figure, every flop
+counted at its scan twin's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - scan cells at synthesis
+     - 7,931 um2
+   * - after 10.2% layout growth
+     - 8,740 um2
+   * - taps
+     - 161 um2
+   * - 18 macros of 8.36 x 33.6 um
+     - 5,056 um2
+   * - core area at 56%
+     - 24,923 um2
+   * - core height, rounded up to 2.16 um (eight rows)
+     - 200.88 um
+   * - core width, rounded down to 0.432 um (a site and M5 track step)
+     - 123.98 um
+   * - die, with 0.54 um margins
+     - 125.06 x 201.96 um, 25,258 um2, 1.615:1
+   * - bank stripe pitch, (201.96 - 14) / 4
+     - 46.99 um
+   * - logic channel between T0 and C0, and between T1 and C1
+     - 16.81 um each
+   * - gap between the macros of neighbouring stripes
+     - 13.39 um
+   * - revision B strip along the west half of the north edge
+     - 5.4 um tall, 62.5 um long, filled to 30% at most by placement
+
+Rounding both sides up would add half a point of core, so the height is rounded up to the row grid and the
+width down to the site grid. The routed core holds 56.4% after the hold repair of the last stage, and the
+utilization check holds it to at least 55.5%.
 
 .. list-table::
    :header-rows: 1
@@ -286,18 +319,18 @@ from the synthesized netlist with every flop counted at its scan twin's area: 7,
      - contents
    * - port column
      - 0 to 10
-     - 14 to 199
+     - 14 to 202
      - port P's registers and hash beside bank P's stripe, the crossbar's north-south buses
    * - bank stripe P
-     - 10 to 106
-     - 14 + 46P to 60 + 46P
+     - 10 to 107.1
+     - 14 + 47.0P to 61.0 + 47.0P
      - coalescing buffer (about 30 um), then the macros and way logic
    * - notification column
-     - 106 to 124
-     - 14 to 199
+     - 107.1 to 125.1
+     - 14 to 202
      - record FIFOs at each stripe's east end, arbiter, queue macros at mid-height, output stage at the pins
    * - control band
-     - 0 to 124
+     - 0 to 125.1
      - 0 to 14
      - CSR, statistics, control, AXI, clock and scan pins
 
@@ -397,3 +430,36 @@ The reference model (``model/``) is an exact model of the counter cache fed with
 note and the interface note. The self-checking testbench (``tb/``) compares every record, ready and AXI
 response with it. Where merging depends on timing, it checks the invariants that the interface note states.
 Its runs are listed in the design review table with the faults they cover.
+
+Two control mutants survive every run. We keep them as survivors and do not add logic to the RTL for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mutant
+     - effect
+     - why no run catches it
+   * - bit 26 of HITS (counter 7 in ``acn_stats``) stuck at 0
+     - HITS reads 2^26 low whenever its bit 26 should be set
+     - reaching bit 26 takes at least 2^24 cycles
+   * - ``walk_last`` inverted in the next value of ``drop_q`` in ``acn_ctrl``
+     - ``flush_drop`` is low from the second cycle of a walk to its last, and high for one cycle after it
+     - no pin or register shows it
+
+Only counting reaches bit 26, because the counters have no write path or test mode and the RTL has no
+scan chain. HITS counts at most four a cycle, one per bank. At the testbench's speed on the RTL (about
+33,000 cycles a second) such a run would take about 500 s, against 40 s for all runs together, and gate
+simulation repeats every run eight times. A preload of the counter state would reach inside the design,
+which the sign-off rules for the testbench do not allow, and the netlists have none of the RTL names. The
+same holds for the top bits of every counter.
+
+``flush_drop`` only clears the port skid buffers, the bank input registers and the coalescing entries
+(valid bits, pointers and credits) and holds back their outputs. It is high through the whole drain and the
+first cycle of the walk, so these stages are empty when the mutant lowers it. The ports drop ready on the
+edge that sees the flush request and raise it again only at the end of the first cycle after the walk.
+Nothing enters the stages before the extra cycle of ``flush_drop`` has passed. A reset walk behaves the
+same, because the reset has already cleared these stages. Clearing and gating stages that are already empty
+changes nothing at the pins. The assertion in ``acn_ctrl`` that ``flush_drop`` equals the drain or walk
+state fails on this mutant in the first walk of every run, but mutation testing reads the RTL without
+assertions.
