@@ -77,3 +77,23 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,960
      - Port buffers and a stronger grid
+   * - outline for 56%, run A
+     - before 19cf122
+     - detailed route, fill, extracted
+     - +29.3
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 13,946
+     - Outline for 56%
+   * - outline for 56%, run C (hold margin, ECO stage repair)
+     - 19cf122
+     - GDS, sign-off in full
+     - +34.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,047
+     - Outline for 56%
