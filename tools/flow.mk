@@ -32,7 +32,7 @@ define run_stage
 endef
 
 # EQUIVALENCE
-# The stitched netlist against the RTL, with scan held off and the scan outputs taken off both sides. Both
+# A layout netlist against the RTL, with scan held off and the scan outputs taken off both sides. Both
 # designs start from their resets, without which the search found no relation between the registers. The
 # scan flops have no reset, so registers that no reset sets may take any value once the reset is over.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the build folder's real
@@ -64,19 +64,25 @@ space := $(empty) $(empty)
 comma := ,
 export eqcheck_job
 
-EQUIV_PASS = $(B)/eqcheck/pass
+# A netlist is proved in the folder of its stage, FOLDER/eqcheck/pass. The stitched netlist is the default,
+# and a stage that proves another sets EQUIV_NETLIST for its own target.
+equiv_pass = $(1)/eqcheck/pass
+EQUIV_PASS = $(call equiv_pass,$(B))
+EQUIV_NETLIST = $(B)/3_stitch.v
 
 .PHONY: eqcheck
 eqcheck: $(EQUIV_PASS)
 
-$(B)/eqcheck/pass: $(B)/3_stitch.odb $(B)/synth.sum tools/flow.mk tools/eqcheck_netlist.py
+$(EQUIV_PASS): $(B)/3_stitch.odb
+
+%/eqcheck/pass: $(B)/synth.sum tools/flow.mk tools/eqcheck_netlist.py
 	@rm -f $@
-	@dir=$$(readlink -f $(B))/eqcheck; rm -rf $$dir; mkdir -p $$dir/in; \
-	    echo "eqcheck: $$dir/eqcheck.log"; \
+	@dir=$$(readlink -f $*)/eqcheck; rm -rf $$dir; mkdir -p $$dir/in; \
+	    echo "eqcheck: $(EQUIV_NETLIST), $$dir/eqcheck.log"; \
 	    $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIB)) $(addprefix -G ,$(RTL_PARAMETERS)) \
 	        --remove-port scan_out -o $$dir/in/ref.v $(SYNTH_RTL) > $$dir/ref.log 2>&1 \
 	        || { tail -20 $$dir/ref.log; exit 1; }; \
-	    python3 tools/eqcheck_netlist.py $(B)/3_stitch.v $$dir/in/net.v; \
+	    python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $$dir/in/net.v; \
 	    cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
 	    echo "$$eqcheck_job" > $$dir/job.yaml; \
 	    cd $$dir; start=$$(date +%s); status=0; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
