@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+BUFFERS = ["BUFx2", "BUFx3", "BUFx4", "BUFx4f", "BUFx5", "BUFx6f", "BUFx8", "BUFx10", "BUFx12", "BUFx12f",
+           "BUFx16f", "BUFx24"]
+COMPONENT = re.compile(r"^(\s*- (\S+) (\S+) .*\+ (PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \S+ ;.*)$")
+
+
+def section(lines, name):
+    first = next(i for i, line in enumerate(lines) if line.startswith(name + " "))
+    last = next(i for i, line in enumerate(lines) if line.startswith("END " + name))
+    return first, last
+
+
+def resize_clock_root(lines, clock):
+    """Gives the buffer behind the clock port a drive two steps smaller."""
+    first, last = section(lines, "NETS")
+    for line in lines[first:last]:
+        if f"( PIN {clock} )" in line:
+            loads = [name for name, pin in re.findall(r"\( (\S+) (\S+) \)", line) if name != "PIN"]
+            break
+    else:
+        sys.exit(f"no net on port {clock}")
+    first, last = section(lines, "COMPONENTS")
+    for index in range(first, last):
+        match = COMPONENT.match(lines[index])
+        if match and match[2] == loads[0]:
+            size, vt = re.fullmatch(r"(BUFx\w+?)_ASAP7_75t_(\w+)", match[3]).groups()
+            smaller = BUFFERS[max(BUFFERS.index(size) - 2, 0)] if size != BUFFERS[0] else BUFFERS[1]
+            new_master = f"{smaller}_ASAP7_75t_{vt}"
+            lines[index] = lines[index].replace(f" {match[3]} ", f" {new_master} ", 1)
+            return f"{match[2]} resized from {match[3]} to {new_master}"
+    sys.exit(f"{loads[0]} not found in COMPONENTS")
+
+
+def move_cells(lines, percent):
+    """Moves logic cells one site east, enough of them to make the given share of the basis."""
+    first, last = section(lines, "COMPONENTS")
+    basis = []
+    for index in range(first, last):
+        match = COMPONENT.match(lines[index])
+        if match and not re.match(r"(FILLER|DECAP)", match[3]):
+            basis.append((index, match))
+    movable = [(index, match) for index, match in basis
+               if match[4] == "PLACED" and not re.match(r"(BUF|INV|CKINV|ICG|TAPCELL|TIE|fakeregfile)", match[3])]
+    wanted = int(len(basis) * percent / 100) + 1
+    if wanted > len(movable):
+        sys.exit(f"only {len(movable)} cells can move")
+    step = len(movable) // wanted
+    for index, match in movable[::step][:wanted]:
+        lines[index] = f"{match[1]}{int(match[5]) + 54} {match[6]}{match[7]}"
+    return f"{wanted} of {len(basis)} placed instances moved one site east"
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("fault", choices=["resize-clock", "move-cells"])
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--clock", default="core_clk")
+parser.add_argument("--percent", type=float, default=4.0)
+arguments = parser.parse_args()
+
+lines = open(arguments.source).read().split("\n")
+if arguments.fault == "resize-clock":
+    done = resize_clock_root(lines, arguments.clock)
+else:
+    done = move_cells(lines, arguments.percent)
+open(arguments.target, "w").write("\n".join(lines))
+print(f"{arguments.target}: {done}")
