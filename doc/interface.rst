@@ -403,9 +403,13 @@ Latency and throughput
 Pin maps
 --------
 
-The base revision places the request ports on the west edge and revision B moves ports 2 and 3 to the north
-edge. Pins are listed from south to north on the west and east edges, and from west to east on the north and
-south edges.
+The base revision places the request ports on the west edge, each port within its bank stripe. Revision B
+moves ports 2 and 3 to the west half of the north edge, in the neighbor's order. The notification stream
+leaves the east edge south of the queue macros, and ``core_clk`` enters at the centre of the south edge,
+between the write and read halves of the AXI4-Lite port. Pins are listed from south to north on the west and
+east edges, and from west to east on the north and south edges. A range such as ``req0_data[0]`` to
+``req0_data[63]`` runs in index order. The pin map delivered with each revision's views gives the layer and
+position of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -414,14 +418,24 @@ south edges.
      - base revision
      - revision B
    * - west
-     - for P = 0 to 3, within bank stripe P: ``reqP_valid``, ``reqP_ready``, ``reqP_data[0]`` to ``reqP_data[63]``
-     - ports 0 and 1 as in the base revision
+     - ``req0_valid``, ``req0_ready``, ``req0_data[0]`` to ``req0_data[63]``, ``req1_valid``, ``req1_ready``,
+       ``req1_data[0]`` to ``req1_data[63]``, ``req2_valid``, ``req2_ready``, ``req2_data[0]`` to
+       ``req2_data[63]``, ``req3_valid``, ``req3_ready``, ``req3_data[0]`` to ``req3_data[63]``
+     - ``req0_valid``, ``req0_ready``, ``req0_data[0]`` to ``req0_data[63]``, ``req1_valid``, ``req1_ready``,
+       ``req1_data[0]`` to ``req1_data[63]``
    * - north
      - none
-     - west half, in the neighbor's order: ``req2_valid``, ``req2_ready``, ``req2_data[0]`` to ``req2_data[63]``, ``req3_valid``, ``req3_ready``, ``req3_data[0]`` to ``req3_data[63]``
+     - ``req2_valid``, ``req2_ready``, ``req2_data[0]`` to ``req2_data[63]``, ``req3_valid``, ``req3_ready``,
+       ``req3_data[0]`` to ``req3_data[63]``
    * - east
-     - ``ntf_valid``, ``ntf_ready``, ``ntf_data[0]`` to ``ntf_data[63]``, centred on the notification queue
-     - unchanged
+     - ``ntf_valid``, ``ntf_ready``, ``ntf_data[0]`` to ``ntf_data[63]``
+     - as in the base revision
    * - south
-     - AXI4-Lite, clocks, resets and scan (``core_clk`` at the centre)
-     - unchanged
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``core_rst_n``, ``axil_awvalid``, ``axil_awaddr[0]`` to
+       ``axil_awaddr[11]``, ``axil_wvalid``, ``axil_wdata[0]`` to ``axil_wdata[31]``, ``axil_wstrb[0]`` to
+       ``axil_wstrb[3]``, ``axil_bready``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+       ``axil_bresp[0]`` to ``axil_bresp[1]``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``axil_arvalid``,
+       ``axil_araddr[0]`` to ``axil_araddr[11]``, ``axil_rready``, ``axil_arready``, ``axil_rvalid``,
+       ``axil_rdata[0]`` to ``axil_rdata[31]``, ``axil_rresp[0]`` to ``axil_rresp[1]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+     - as in the base revision

@@ -1,4 +1,3 @@
-source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
 # DESIGN
@@ -6,32 +5,26 @@ set_thread_count $::env(THREADS)
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIB)] {
     read_liberty $lib
 }
-read_db $::env(STAGE_DIR)/final/acn.odb
+read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# The timing model would count the ports' driving cell into every arc, so the views are written from a copy
-# of the constraints without it.
-set views $::env(STAGE_DIR)/views
-file mkdir $views
-set source [open $::env(FUNC_SDC)]
-set copy [open $views/acn_views.sdc w]
-foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
+# The parasitics come first, as at sign-off, so that the budgets' reference registers are chosen on the
+# extracted clock tree.
 set ::clock_tree_built 1
-read_sdc $views/acn_views.sdc
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/final/acn.spef
 
 # VIEWS
-set corner $::env(VIEW_CORNER)
-write_timing_model -library_name acn_$corner $views/acn_$corner.lib
-if {$corner eq "SS"} {
-    write_abstract_lef $views/acn.lef
-    write_verilog $views/acn.v
-    write_sdc $views/acn.sdc
+set views $::env(VIEW_DIR)
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    write_timing_model -library_name acn_$corner $views/acn_$corner.lib
+} else {
+    set mode $::env(VIEW_MODE)
+    write_sdc $views/acn_$mode.sdc
+    if {$mode eq "func"} {
+        write_abstract_lef $views/acn.lef
+        write_verilog $views/acn.v
+    }
 }
