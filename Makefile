@@ -254,7 +254,9 @@ SKEW_TARGET := 80
 SKEW_ENV = $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" SKEW_TARGET=$(SKEW_TARGET)
 
 .PHONY: skew skew-bad
-skew: $(B)/final/acn.def scripts/clock_skew.tcl
+SKEW_INPUT ?= $(B)/final/acn.def
+
+skew: $(SKEW_INPUT) scripts/clock_skew.tcl
 	@for corner in slow fast; do \
 	    $(SKEW_ENV) SKEW_DEF=$< SKEW_CORNER=$$corner $(CHECK_CMD) scripts/clock_skew.tcl > $(B)/logs/skew_$$corner.log 2>&1 \
 	        || { grep -E "^(FAIL|Error)" $(B)/logs/skew_$$corner.log; exit 1; }; \
@@ -275,17 +277,32 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 	fi
 
 # SIGN-OFF
-# The whole flow from a clean build to GDS, the sign-off command in full, then the project's own checks.
+# Both revisions from a clean build to GDS, the sign-off command in full on each, then the project's own
+# checks on each final layout and on the hand-off views. One sign-off runs at a time, for memory.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/acn
 SIGNOFF_JOBS := 4
 
-.PHONY: signoff signoff-run own-checks own-checks-bad
-# The own checks run whatever the verdict, and the target fails if either part failed.
+.PHONY: signoff signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
+# Every part runs whatever the verdict of the one before, and the target fails if any part failed.
 SIGNOFF_ARGS :=
 
-signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png
-	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
+signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png $(ECO)/final/acn.gds \
+    signoff/acn_eco.sources.toml runs/acn_revb_routed.png
+	@status=0; \
+	    $(MAKE) signoff-run || status=1; \
+	    $(MAKE) own-checks own-checks-bad || status=1; \
+	    $(MAKE) signoff-revb || status=1; \
+	    $(MAKE) own-checks-revb own-checks-revb-bad || status=1; \
+	    $(MAKE) views check-views check-views-bad || status=1; \
+	    exit $$status
+
+# Revision B's own checks read its final layout in a checks folder of its own.
+OWN_REVB = OWN_DEF=$(ECO)/final/acn.def SKEW_INPUT=$(ECO)/final/acn.def CHECKS_DIR=build/checks_revb PIN_REVISION=B
+own-checks-revb:
+	$(MAKE) own-checks check-eco $(OWN_REVB)
+own-checks-revb-bad:
+	$(MAKE) check-eco-bad $(OWN_REVB)
 
 signoff-run:
 	signoff run signoff/acn.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -295,4 +312,5 @@ own-checks-bad: skew-bad
 
 # The project's own checks of scan, reset, SLVT share, utilization and outline.
 include checks.mk
+include eco.mk
 include views.mk

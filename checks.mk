@@ -60,8 +60,9 @@ scan_shift = flops=$$(grep -cE '^\s*SDF[HL]x' $(1)) && \
     $(call netlist_sim,$(1),scripts/scan_shift_tb.sv,scan_shift_tb,+incdir+$(2) +flops=$$flops)
 
 .PHONY: check-scan
-check-scan: $(CELL_MODELS) $(OWN_NETLIST) $(SCAN_ORDER) scripts/scan_order.py
+check-scan: $(CELL_MODELS) $(OWN_NETLIST) scripts/scan_order.py
 	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(SCAN_ORDER) || { echo "$(SCAN_ORDER) is missing"; exit 1; }
 	@echo "scan shift: $(OWN_NETLIST) in the order of $(SCAN_ORDER), $(CHECKS_DIR)/scan/shift.log"
 	@{ $(call scan_shift,$(OWN_NETLIST),$(CHECKS_DIR)/scan); } > $(CHECKS_DIR)/scan/shift.log 2>&1 \
 	    || { tail -25 $(CHECKS_DIR)/scan/shift.log; exit 1; }
@@ -70,8 +71,9 @@ check-scan: $(CELL_MODELS) $(OWN_NETLIST) $(SCAN_ORDER) scripts/scan_order.py
 
 # The reordered netlist keeps every chain's length and inversion, so only the loads can see it.
 .PHONY: check-scan-bad
-check-scan-bad: $(CELL_MODELS) $(OWN_NETLIST) $(SCAN_ORDER) scripts/netlist_fault.py scripts/scan_order.py
+check-scan-bad: $(CELL_MODELS) $(OWN_NETLIST) scripts/netlist_fault.py scripts/scan_order.py
 	@mkdir -p $(CHECKS_DIR)/bad/scan
+	@test -f $(SCAN_ORDER) || { echo "$(SCAN_ORDER) is missing"; exit 1; }
 	@for fault in swap-scan open-scan reorder-scan; do \
 	    python3 scripts/netlist_fault.py $$fault $(OWN_NETLIST) $(CHECKS_DIR)/bad/$$fault.v; \
 	done
@@ -135,7 +137,8 @@ check-util-bad:
 	$(call refused,$(LAYOUT_ENV) CHECK_DEF=tests/cases/utilization_short.def $(CHECK_CMD) scripts/check_utilization.tcl,\
 	    $(CHECKS_DIR)/bad/utilization_short.log,FAIL +utilization: 55.0%)
 
-outline_check = $(LAYOUT_ENV) CHECK_DEF=$(1) $(CHECK_CMD) scripts/check_floorplan.tcl > $(2) 2>&1 || true; \
+PIN_REVISION ?= base
+outline_check = $(LAYOUT_ENV) CHECK_DEF=$(1) PIN_REVISION=$(PIN_REVISION) $(CHECK_CMD) scripts/check_floorplan.tcl > $(2) 2>&1 || true; \
     grep -E '^(pass|FAIL)  (outline|pins):' $(2); \
     test $$(grep -cE '^pass  (outline|pins):' $(2)) -eq 2
 
@@ -155,3 +158,73 @@ check-outline-bad: scripts/turn_outline.py
 .PHONY: own-checks own-checks-bad
 own-checks: check-scan check-reset-x check-slvt check-util check-outline
 own-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-util-bad check-outline-bad
+
+# ECO CLOCK TREE AND CHANGE COUNT
+# Revision B against the routed base. Each layout is read with its own SPEF at SS and FF into a snapshot of
+# its clock trees, sink arrivals and placement, and the two snapshots are compared. A snapshot is kept while
+# it is newer than its inputs.
+ECO_CHECK_BASE_DEF ?= $(B)/final/acn.def
+ECO_CHECK_BASE_SPEF ?= $(B)/final/acn.spef
+ECO_CHECK_REVISION_DEF ?= build/$(TOP)_revb/final/acn.def
+ECO_CHECK_REVISION_SPEF ?= build/$(TOP)_revb/final/acn.spef
+ECO_CHECK_DIR ?= $(CHECKS_DIR)/eco
+ECO_CHECK_THREADS := 2
+ECO_CHECK_LIMIT := 3
+# A sink may move by 2 ps at either corner. Resizing 536 flops of the base moved no sink by more than 0.5 ps,
+# while one leaf clock buffer a size smaller moved its sinks by 2.4 ps at FF and 3.4 ps at SS. Both SPEF files
+# must come from the same extraction of the database, because the base extracted again from its DEF moved
+# every sink by 4 to 6 ps.
+ECO_CHECK_TOLERANCE := 2
+ECO_CHECK_ENV = $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" THREADS=$(ECO_CHECK_THREADS)
+
+# $(call eco_snapshot,DEF,SPEF,SNAPSHOT)
+eco_snapshot = ( if [ -f $(1) ] && [ -f $(2) ] && [ "$$(head -1 $(3) 2>/dev/null)" = "design $(1) $(2)" ] \
+        && [ $(3) -nt $(1) ] && [ $(3) -nt $(2) ] && [ $(3) -nt scripts/clock_snapshot.tcl ] && [ $(3) -nt $(FUNC_SDC) ]; then \
+        echo "snapshot: $(3) kept"; \
+    else \
+        rm -f $(3); \
+        $(ECO_CHECK_ENV) SNAPSHOT_DEF=$(1) SNAPSHOT_SPEF=$(2) SNAPSHOT_OUT=$(3) $(CHECK_CMD) scripts/clock_snapshot.tcl \
+            > $(3).log 2>&1 || { grep -E '^FAIL|ERROR' $(3).log || tail -5 $(3).log; exit 1; }; \
+        grep '^snapshot' $(3).log; \
+    fi )
+eco_compare = tclsh scripts/check_eco.tcl $(1) $(2) $(ECO_CHECK_TOLERANCE) $(ECO_CHECK_LIMIT)
+
+.PHONY: check-eco check-eco-bad
+check-eco: scripts/clock_snapshot.tcl scripts/check_eco.tcl
+	@mkdir -p $(ECO_CHECK_DIR)
+	@echo "eco check: $(ECO_CHECK_REVISION_DEF) against $(ECO_CHECK_BASE_DEF), $(ECO_CHECK_DIR)/check.log"
+	@status=0; \
+	    $(call eco_snapshot,$(ECO_CHECK_BASE_DEF),$(ECO_CHECK_BASE_SPEF),$(ECO_CHECK_DIR)/base.snapshot) & base=$$!; \
+	    $(call eco_snapshot,$(ECO_CHECK_REVISION_DEF),$(ECO_CHECK_REVISION_SPEF),$(ECO_CHECK_DIR)/revision.snapshot) \
+	        || status=1; \
+	    wait $$base || status=1; \
+	    $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_CHECK_DIR)/revision.snapshot) \
+	        | tee $(ECO_CHECK_DIR)/check.log || status=1; \
+	    exit $$status
+
+# Bad revisions made from the base: its clock root buffer two sizes smaller, and 4% of its cells moved one
+# site. The three snapshots are written side by side on one thread each.
+ECO_BAD_DIR := $(ECO_CHECK_DIR)/bad
+$(ECO_BAD_DIR)/resized_clock.def: $(ECO_CHECK_BASE_DEF) scripts/eco_fault.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_fault.py resize-clock $< $@
+$(ECO_BAD_DIR)/moved_cells.def: $(ECO_CHECK_BASE_DEF) scripts/eco_fault.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_fault.py move-cells --percent 4 $< $@
+
+check-eco-bad: ECO_CHECK_THREADS = 1
+check-eco-bad: $(ECO_BAD_DIR)/resized_clock.def $(ECO_BAD_DIR)/moved_cells.def scripts/clock_snapshot.tcl scripts/check_eco.tcl
+	@$(call eco_snapshot,$(ECO_CHECK_BASE_DEF),$(ECO_CHECK_BASE_SPEF),$(ECO_CHECK_DIR)/base.snapshot) & \
+	    for bad in resized_clock moved_cells; do \
+	        $(call eco_snapshot,$(ECO_BAD_DIR)/$$bad.def,$(ECO_CHECK_BASE_SPEF),$(ECO_BAD_DIR)/$$bad.snapshot) & \
+	    done; \
+	    wait
+	$(call refused,$(call eco_snapshot,$(ECO_BAD_DIR)/resized_clock.def,$(ECO_CHECK_BASE_SPEF),$(ECO_BAD_DIR)/resized_clock.snapshot) \
+	    && $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_BAD_DIR)/resized_clock.snapshot),\
+	    $(ECO_BAD_DIR)/resized_clock.log,FAIL +clock tree: .*cells resized 1)
+	$(call refused,$(call eco_snapshot,$(ECO_BAD_DIR)/moved_cells.def,$(ECO_CHECK_BASE_SPEF),$(ECO_BAD_DIR)/moved_cells.snapshot) \
+	    && $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_BAD_DIR)/moved_cells.snapshot),\
+	    $(ECO_BAD_DIR)/moved_cells.log,FAIL +eco changes: [0-9]+ added)
+	$(call refused,$(call eco_snapshot,$(ECO_CHECK_BASE_DEF),$(ECO_BAD_DIR)/missing.spef,$(ECO_BAD_DIR)/missing.snapshot) \
+	    && $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_BAD_DIR)/missing.snapshot),\
+	    $(ECO_BAD_DIR)/missing_spef.log,FAIL +clock tree: .*missing.spef is missing)
