@@ -170,11 +170,13 @@ ECO_CHECK_REVISION_SPEF ?= build/$(TOP)_revb/final/acn.spef
 ECO_CHECK_DIR ?= $(CHECKS_DIR)/eco
 ECO_CHECK_THREADS := 2
 ECO_CHECK_LIMIT := 3
-# A sink may move by 2 ps at either corner. Resizing 536 flops of the base moved no sink by more than 0.5 ps,
-# while one leaf clock buffer a size smaller moved its sinks by 2.4 ps at FF and 3.4 ps at SS. Both SPEF files
-# must come from the same extraction of the database, because the base extracted again from its DEF moved
-# every sink by 4 to 6 ps.
-ECO_CHECK_TOLERANCE := 2
+# A sink may move by 5 ps at either corner, under the 8 ps hold uncertainty. The clock wires themselves are
+# compared too, so the delay test only has to catch what the cells, places and wires do not. The revision's
+# new routes beside port 3's leaf clock wire moved 66 of its sinks by up to 2.6 ps at SS with every clock cell,
+# net and wire unchanged, while one leaf clock buffer a size smaller moved its sinks by 3.4 ps, and the base
+# extracted again from its DEF moved every sink by 4 to 6 ps. Both SPEF files must therefore come from the
+# same extraction flow.
+ECO_CHECK_TOLERANCE := 5
 ECO_CHECK_ENV = $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" THREADS=$(ECO_CHECK_THREADS)
 
 # $(call eco_snapshot,DEF,SPEF,SNAPSHOT)
@@ -200,20 +202,26 @@ check-eco: scripts/clock_snapshot.tcl scripts/check_eco.tcl
 	    wait $$base || status=1; \
 	    $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_CHECK_DIR)/revision.snapshot) \
 	        | tee $(ECO_CHECK_DIR)/check.log || status=1; \
+	    python3 scripts/clock_wires.py $(ECO_CHECK_BASE_DEF) $(ECO_CHECK_REVISION_DEF) \
+	        | tee -a $(ECO_CHECK_DIR)/check.log || status=1; \
 	    exit $$status
 
-# Bad revisions made from the base: its clock root buffer two sizes smaller, and 4% of its cells moved one
-# site. The three snapshots are written side by side on one thread each.
+# Bad revisions made from the base: its clock root buffer two sizes smaller, 4% of its cells moved one site,
+# and one leaf clock wire moved one track. The snapshots are written side by side on one thread each.
 ECO_BAD_DIR := $(ECO_CHECK_DIR)/bad
 $(ECO_BAD_DIR)/resized_clock.def: $(ECO_CHECK_BASE_DEF) scripts/eco_fault.py
 	@mkdir -p $(@D)
 	@python3 scripts/eco_fault.py resize-clock $< $@
+$(ECO_BAD_DIR)/moved_clock_wire.def: $(ECO_CHECK_BASE_DEF) scripts/eco_fault.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_fault.py move-clock-wire $< $@
 $(ECO_BAD_DIR)/moved_cells.def: $(ECO_CHECK_BASE_DEF) scripts/eco_fault.py
 	@mkdir -p $(@D)
 	@python3 scripts/eco_fault.py move-cells --percent 4 $< $@
 
 check-eco-bad: ECO_CHECK_THREADS = 1
-check-eco-bad: $(ECO_BAD_DIR)/resized_clock.def $(ECO_BAD_DIR)/moved_cells.def scripts/clock_snapshot.tcl scripts/check_eco.tcl
+check-eco-bad: $(ECO_BAD_DIR)/resized_clock.def $(ECO_BAD_DIR)/moved_cells.def $(ECO_BAD_DIR)/moved_clock_wire.def \
+    scripts/clock_snapshot.tcl scripts/check_eco.tcl scripts/clock_wires.py
 	@$(call eco_snapshot,$(ECO_CHECK_BASE_DEF),$(ECO_CHECK_BASE_SPEF),$(ECO_CHECK_DIR)/base.snapshot) & \
 	    for bad in resized_clock moved_cells; do \
 	        $(call eco_snapshot,$(ECO_BAD_DIR)/$$bad.def,$(ECO_CHECK_BASE_SPEF),$(ECO_BAD_DIR)/$$bad.snapshot) & \
@@ -228,3 +236,5 @@ check-eco-bad: $(ECO_BAD_DIR)/resized_clock.def $(ECO_BAD_DIR)/moved_cells.def s
 	$(call refused,$(call eco_snapshot,$(ECO_CHECK_BASE_DEF),$(ECO_BAD_DIR)/missing.spef,$(ECO_BAD_DIR)/missing.snapshot) \
 	    && $(call eco_compare,$(ECO_CHECK_DIR)/base.snapshot,$(ECO_BAD_DIR)/missing.snapshot),\
 	    $(ECO_BAD_DIR)/missing_spef.log,FAIL +clock tree: .*missing.spef is missing)
+	$(call refused,python3 scripts/clock_wires.py $(ECO_CHECK_BASE_DEF) $(ECO_BAD_DIR)/moved_clock_wire.def,\
+	    $(ECO_BAD_DIR)/moved_clock_wire.log,FAIL +clock wires: .* 1 rerouted)

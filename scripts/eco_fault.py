@@ -54,8 +54,25 @@ def move_cells(lines, percent):
     return f"{wanted} of {len(basis)} placed instances moved one site east"
 
 
+def move_clock_wire(lines, clock):
+    """Shifts the first routed point of the first leaf clock net by one M4 track."""
+    first, last = section(lines, "NETS")
+    inside = False
+    for index in range(first, last):
+        if lines[index].lstrip().startswith("- clknet_leaf"):
+            inside = True
+            name = lines[index].split()[1]
+        if inside:
+            match = re.search(r"ROUTED (\S+) \( (-?\d+) (-?\d+)", lines[index])
+            if match:
+                moved = str(int(match[3]) + 144)
+                lines[index] = lines[index][:match.start(3)] + moved + lines[index][match.end(3):]
+                return f"{name}: first point moved from y {match[3]} to {moved}"
+    sys.exit("no routed leaf clock net")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["resize-clock", "move-cells"])
+parser.add_argument("fault", choices=["resize-clock", "move-cells", "move-clock-wire"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--clock", default="core_clk")
@@ -65,6 +82,8 @@ arguments = parser.parse_args()
 lines = open(arguments.source).read().split("\n")
 if arguments.fault == "resize-clock":
     done = resize_clock_root(lines, arguments.clock)
+elif arguments.fault == "move-clock-wire":
+    done = move_clock_wire(lines, arguments.clock)
 else:
     done = move_cells(lines, arguments.percent)
 open(arguments.target, "w").write("\n".join(lines))
