@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 worked concrete cases through it and reported the faults they could show. A second reading of the plan
 against the requirements added three cases. Every fault below was fixed in the specification before the
 RTL was written, and no requirement was eased. Each has a bench run, an assertion or a flow check that fails
-if the fault comes back.
+if the fault comes back. The last row is the one part of the revision B ECO that went beyond moving pins and
+their buffers.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,7 @@ if the fault comes back.
      - medium
      - The output stage is a four-entry flop FIFO and the bypass is taken whenever the SRAM path is empty and the FIFO has room.
      - bench run ``test=latency`` (stream with a one-cycle stall, latency back to 10)
+   * - Revision B: with the pins of ports 2 and 3 on the north edge and 520 ps of input delay, 14 paths from those pins into the port registers miss setup by up to 83 ps at SS once the port buffers sit under the new pins.
+     - medium
+     - Beyond moving the 132 port buffers, the ECO resizes 34 cells on those paths and 3 port buffers, most of them to a faster threshold voltage. No register moves, no buffer is added and no stage is added.
+     - revision B's sign-off setup slack at SS, and the ECO's report of the north-pin paths before and after routing
