@@ -53,7 +53,10 @@ set vertical_pin_layer M5
 # A uniform target keeps every region near the mean fill. A target of 0.6 left the macro channels of the
 # north banks nearly empty and placed 36 ps worse.
 set place_density uniform
-set placed_utilization_target 0.52
+
+# The placed design is the routed target less what the clock tree, hold and port buffers add after placement,
+# which was 2.2 points on the first layout of the 56% outline.
+set placed_utilization_target 0.54
 
 # SCAN
 set scan_chain_count 16

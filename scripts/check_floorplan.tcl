@@ -44,11 +44,9 @@ foreach inst [$block getInsts] {
     }
 }
 set placed [expr {($cells + $taps + $macros) / [area $core]}]
-set routed [expr {($cells * $layout_growth + $taps + $macros) / [area $core]}]
 judge utilization [expr {abs($placed - $placed_utilization_target) <= 0.02}] \
-    [format "%.1f%% placed (target %.0f%%), %.1f%% after %.0f%% layout growth (target %.0f%%)" \
-        [expr {100 * $placed}] [expr {100 * $placed_utilization_target}] [expr {100 * $routed}] \
-        [expr {100 * ($layout_growth - 1)}] [expr {100 * $layout_utilization}]]
+    [format "%.1f%% placed (target %.0f%%, for %.0f%% after routing)" \
+        [expr {100 * $placed}] [expr {100 * $placed_utilization_target}] [expr {100 * $layout_utilization}]]
 set die [$block getDieArea]
 set aspect [expr {double([$die dy]) / [$die dx]}]
 judge outline [expr {abs($aspect - $outline_aspect) < 0.02}] \
