@@ -6,6 +6,7 @@ TOP := acn
 .DEFAULT_GOAL := all
 DESIGN_JSON ?= design.json
 B ?= build/$(TOP)
+ECO := build/$(TOP)_revb
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # The main build takes the RTL's own parameter values, so that every check sees one design. The trial

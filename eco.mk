@@ -2,7 +2,6 @@
 # The ECO script works on a copy of the routed base in a folder of its own, with the revision B constraints.
 # After a failed run, ECO_FROM=STEP (repair, route or final) starts it again at that step, from the database
 # that the step before it saved.
-ECO := build/$(TOP)_revb
 FUNC_REVB_SDC := constraints/func_revb.sdc
 ECO_FROM := pins
 
