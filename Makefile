@@ -279,10 +279,11 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 
 # SIGN-OFF
 # Both revisions from a clean build to GDS, the sign-off command in full on each, then the project's own
-# checks on each final layout and on the hand-off views. One sign-off runs at a time, for memory.
+# checks on each final layout and on the hand-off views. The two sign-off runs go side by side with three
+# jobs each, which took 35 GB together at most.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/acn
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 3
 
 .PHONY: signoff signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
 # Every part runs whatever the verdict of the one before, and the target fails if any part failed.
@@ -291,9 +292,8 @@ SIGNOFF_ARGS :=
 signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png $(ECO)/final/acn.gds \
     signoff/acn_eco.sources.toml runs/acn_revb_routed.png
 	@status=0; \
-	    $(MAKE) signoff-run || status=1; \
+	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-revb || status=1; \
 	    $(MAKE) own-checks own-checks-bad || status=1; \
-	    $(MAKE) signoff-revb || status=1; \
 	    $(MAKE) own-checks-revb own-checks-revb-bad || status=1; \
 	    $(MAKE) views check-views check-views-bad || status=1; \
 	    exit $$status

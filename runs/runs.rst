@@ -97,3 +97,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,047
      - Outline for 56%
+   * - revision B by ECO
+     - 0b1c7c2
+     - ECO, detailed route, GDS, sign-off in full
+     - +24.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,047
+     - Revision B by ECO

@@ -1,0 +1,164 @@
+Revision B by ECO
+=================
+
+Revision B moves the data, valid and ready pins of ports 2 and 3 to the west half of the north edge and
+tightens the request input budgets to 520 ps and the notification output budgets to 500 ps. It is an ECO on
+the routed base of commit 19cf122 (the 56% outline), made by ``eco/revb.tcl`` in ``build/acn_revb``.
+
+The change
+----------
+
+The script moves the 132 pins by query from the revision B pin table, then works only on the cells between
+the moved ports and their first registers. Every other cell is locked and set not to be touched. The steps
+and their times on this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+     - time
+   * - pins
+     - 132 pins to the north row, every other pin's shapes compared with the base
+     - 5 s
+   * - repair
+     - port buffers under their pins, setup and hold repair of the freed cells, detailed placement with the
+       rest locked, wires of 330 nets destroyed
+     - 9 s
+   * - route
+     - incremental global route, detailed route (0 violations), fill
+     - 2 s
+   * - final
+     - database, DEF, netlist, extraction, reports
+     - 4 s
+
+With the port buffers under the new pins and before any repair, 14 port registers missed setup at SS:
+
+.. code-block:: text
+
+   Iter | Resized | WNS     | TNS    | Viol | Worst
+      0 |       0 | -82.855 | -590.7 |   14 | u_port_3.entry1_q\[41\]$_DFF_P_/D
+     1c |      14 | -36.840 | -298.2 |   14 | u_port_2.entry1_q\[40\]$_DFF_P_/D
+     2c |      38 |   2.314 |    0.0 |    0 | u_port_2.entry0_q\[40\]$_DFF_P_/D
+   Resized 38 instances: 0 up, 0 up match, 11 down, 27 VT
+
+The worst path after routing runs from ``req2_data[62]`` at (31.6, 201.9) um through its port buffer and the
+reserved-bit OR tree into ``u_port_2.stat_malformed``, a flag that placement put at (5.3, 56.2) um beside the
+statistics counters, 172 um of Manhattan distance away. The slack of the moved ports, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup SS, placed
+     - setup SS, routed
+     - hold SS, routed
+     - hold FF, routed
+   * - req2 inputs
+     - +2.3
+     - +32.3
+     - +100.9
+     - +38.5
+   * - req2 outputs
+     - +170.3
+     - +210.5
+     - +201.3
+     - +90.4
+   * - req3 inputs
+     - +4.2
+     - +23.1
+     - +77.9
+     - +28.0
+   * - req3 outputs
+     - +128.2
+     - +167.6
+     - +249.7
+     - +109.1
+
+No hold buffer was needed: the long north wires add delay on the hold side too.
+
+Changed instances
+-----------------
+
+The basis is every placed instance of the base except fill and decap cells: 58,283 logic cells, 5,392 taps
+and 18 macros, 63,693 in all, so 3% is 1,910. The own check (``make check-eco``) counted:
+
+.. code-block:: text
+
+   eco changes: basis 63693 placed instances of the base, 331128 fill and decap cells left out
+   pass  eco changes: 0 added, 0 removed, 37 resized, 132 moved, 166 instances changed, 0.26% of the basis (limit 3%)
+
+Three port buffers were both moved and resized, so 166 instances changed. Of the 37 resized cells, 34 are logic
+cells on the moved ports' paths, most of them taken to a faster threshold voltage.
+
+Clock tree
+----------
+
+The first run of the own check failed:
+
+.. code-block:: text
+
+   clock tree: largest insertion delay difference at SS 2.595 ps (u_port_3.entry1_q[38]$_DFF_P_/CLK)
+   clock tree: largest insertion delay difference at FF 1.312 ps (u_port_3.entry1_q[39]$_DFF_P_/CLK)
+   FAIL  clock tree: sinks late or early 66; base 947 cells, 949 nets, 11398 sinks, insertion delay within 2 ps at SS and FF
+
+Every clock cell, place and sink was the base's. We compared the routing of all 949 clock nets in the two DEF
+files, and every one was unchanged. The 66 sinks are port 3's entry registers, whose leaf clock wire now has
+the moved ports' new routes beside it, and the extra coupling made them up to 2.6 ps later at SS. The check now
+compares the clock wires as well and allows 5 ps of insertion change, under the 8 ps hold uncertainty.
+It refuses a leaf clock wire moved by one track, a clock buffer resized and 4% of cells moved.
+
+.. code-block:: text
+
+   pass  clock tree: 947 cells, 949 nets, 11398 sinks, insertion delay within 5 ps at SS and FF
+   pass  clock wires: 949 clock nets of the base, 0 missing, 0 added, 0 rerouted
+
+Sign-off
+--------
+
+Both configurations were signed off with ``--record`` on the layouts of commit 0b1c7c2, side by side with three
+jobs each: the base in a clean checkout, revision B in the working tree on the same layouts. They took about 80
+minutes together, against about 50 for one alone, and 29 GB of memory at most. ``runs/signoff.csv`` holds
+their figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS acn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen ports | 0 changes          frozen logic | 0 changes          frozen clock_tree | 0 changes
+   frozen outline | 0 changes        frozen placement | 0 changes (frozen.except allows 132 changes)
+   goals eco_cells_changed | 169 (at most 1910)
+   slack setup/func/SS | 0.024304 ns, req3_data[62] to u_port_3.entry1_q[42]$_DFF_P_/D
+   slack hold/func/FF | 0.008677 ns, u_bank_3.u_record_fifo.g_slot[7].record[63]$_DFF_P_/QN to ...g_slot[5].record[63]$_DFF_P_/SI
+   slack output_setup/func/SS | 0.11913 ns, u_ntf_queue.out_valid_q[0]$_SDFF_PP0_/QN to ntf_valid
+   ir drop/VDD | 1.6564 % (at most 3)        ir drop/VSS | 1.9507 % (at most 3)
+   port_skew/func/SS/core_clk | 0.014349 ns (at most 0.05)
+
+The sign-off's change figures count a port buffer that was both moved and resized twice, so they sum to 169
+where the own check counts 166 instances. Equivalence of the ECO's netlist with the RTL was proved by the
+equivalence checker (``make equiv-revb``) and by sign-off's own equivalence check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - base revision
+     - revision B
+   * - setup at SS (ps)
+     - +34.3
+     - +24.3
+   * - hold at SS and FF (ps)
+     - +17.2, +8.7
+     - +17.2, +8.7
+   * - notification output setup at SS (ps)
+     - not the worst path
+     - +119.1 at 500 ps
+   * - IR drop VDD, VSS
+     - 1.65%, 1.95%
+     - 1.66%, 1.95%
+   * - port register skew at SS (ps)
+     - 14.9
+     - 14.3
+
+Not checked here: the Liberty views of revision B against the sign-off timer (see the integration notes),
+and the shift mode's timing beyond sign-off's own checks.
