@@ -280,7 +280,7 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 # SIGN-OFF
 # Both revisions from a clean build to GDS, the sign-off command in full on each, then the project's own
 # checks on each final layout and on the hand-off views. The two sign-off runs go side by side with three
-# jobs each, which took 35 GB together at most.
+# jobs each, which took about 80 minutes and 29 GB together.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/acn
 SIGNOFF_JOBS := 3
