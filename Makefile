@@ -301,7 +301,7 @@ signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png $(ECO)/
 # Revision B's own checks read its final layout in a checks folder of its own.
 OWN_REVB = OWN_DEF=$(ECO)/final/acn.def SKEW_INPUT=$(ECO)/final/acn.def CHECKS_DIR=build/checks_revb PIN_REVISION=B
 own-checks-revb:
-	$(MAKE) own-checks check-eco $(OWN_REVB)
+	$(MAKE) own-checks check-eco equiv-revb $(OWN_REVB)
 own-checks-revb-bad:
 	$(MAKE) check-eco-bad $(OWN_REVB)
 
