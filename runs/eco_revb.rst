@@ -162,3 +162,13 @@ equivalence checker (``make equiv-revb``) and by sign-off's own equivalence chec
 
 Not checked here: the Liberty views of revision B against the sign-off timer (see the integration notes),
 and the shift mode's timing beyond sign-off's own checks.
+
+Own checks
+----------
+
+In a clean checkout of commit c52809c, on the layouts built there, the own checks passed on both final layouts
+and each refused its bad inputs: scan shift and order through all 16 chains, the four-state reset runs,
+SLVT 6.8%, skew 68.5 ps at SS and 44.6 ps at FF on revision B, utilization 56.4%, outline 1.615:1 and the
+revision B pin sides, the clock tree and change count above, the Liberty against the block's port timing
+(largest gap 0.7 ps at SS and 0.4 ps at FF on both revisions) and the interface note's pin tables. The
+equivalence checker proved revision B's netlist equal to the RTL there too.

@@ -8,37 +8,46 @@ to the ring writer. Control is AXI4-Lite. The block is one flat level, `acn`, in
 
 <img src="runs/acn_routed.png" alt="routed layout" width="180">
 
-The base revision is signed off: the full sign-off run gave **SIGNOFF PASS** on the layout of commit
-49eb7f9, and the project's own checks pass. Revision B (the ECO) is not done yet. Every figure below comes
-from that commit's `make signoff` (record: [runs/port_buffers_and_grid.rst](runs/port_buffers_and_grid.rst)),
-unless its row names another run. Figures that rest on the macro's typical-only Liberty are estimates.
+Both revisions are signed off. The base revision (request ports on the west edge) and revision B (ports 2 and
+3 on the north edge, made by ECO on the routed base) each gave **SIGNOFF PASS** in the sign-off runs recorded
+in `runs/signoff.csv`, on the layouts that the flow builds from commit cf8bcb9 on (later commits change no flow
+input), and the project's own checks pass on both final layouts. Release 1.0 is not declared yet: its runs had not ended when this README was written. Figures that rest on the
+macro's typical-only Liberty are estimates. The records are [runs/outline_56.rst](runs/outline_56.rst) for the
+base and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +37.5 ps (TT +222.7, FF +302.3) | sign-off |
-| hold | SS and FF, 8 ps uncertainty | +5.2 ps at SS, +3.6 ps at FF | sign-off |
-| cfg_clk | 500 MHz, related to core_clk | timed together, crossings at one core_clk period | sign-off |
-| shift mode | 100 MHz | setup and hold met in both modes | sign-off |
-| request port budgets | 400 ps in, 400 ps ready out | met; port registers within 13.5 ps of the mean arrival | sign-off |
-| notification budgets | 400 ps out, 400 ps ready in | met | sign-off |
-| AXI4-Lite budgets | 900 ps in and out | met | sign-off |
-| updates | 4 a cycle | 4.000 | bench `test=workload` |
-| notifications | 1 a cycle | 1.000 | bench `test=workload` |
-| port-to-notification latency | at most 12 cycles | 9 (10 after a one-cycle stall) | bench `test=latency` |
-| cells | about 48,000 | 47,419 at synthesis (`COALESCE_ENTRIES` = 9) | trial placement |
-| utilization | 56% | 54.7% (cells, taps and macros over the core) | sign-off, own check |
-| outline | 1.6:1, long side north-south | 126.8 x 204.1 um, 1.61:1 | own check |
-| routing layers | M1 to M7 | signals on M2 to M7, nothing above M7 | sign-off |
-| SLVT | at most 28% of cells | 7.1% (5.5% with taps and fill) | own check |
-| clock skew | 80 ps | 66.6 ps over all sinks at SS, 41.0 ps at FF (sign-off's register skew 30.9 ps) | own check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.69%, VSS 1.75% (aim 2%) | sign-off |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off |
-| coverage | 90% lines and branches | 100% and 100% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | sign-off |
-| scan | 16 chains, shift through each | 16 chains, 11,362 flops, all shift correctly | own check |
-| revision B | ECO within 3% of instances, 520/500 ps budgets | pin map written; ECO not run | open |
+| target | requirement | base revision | revision B | run |
+|---|---|---|---|---|
+| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +34.3 ps | +24.3 ps | sign-off |
+| hold | SS and FF, 8 ps uncertainty | +17.2 ps at SS, +8.7 ps at FF | +17.2 ps at SS, +8.7 ps at FF | sign-off |
+| cfg_clk | 500 MHz, related to core_clk | timed together, crossings at one core_clk period | same | sign-off |
+| shift mode | 100 MHz | setup and hold met | met | sign-off |
+| request inputs | 400 ps (base), 520 ps (revision B) | met | met | sign-off |
+| reqP_ready outputs | 400 ps | met | met | sign-off |
+| notification outputs | 400 ps (base), 500 ps (revision B) | met | met, +119.1 ps at SS | sign-off |
+| ntf_ready input | 400 ps | met | met | sign-off |
+| AXI4-Lite | 900 ps in and out | met | met | sign-off |
+| port register skew | sign-off's bound of 50 ps | 14.9 ps at SS | 14.3 ps at SS | sign-off |
+| updates | 4 a cycle | 4.000 | same RTL | bench `test=workload` |
+| notifications | 1 a cycle | 1.000 | same RTL | bench `test=workload` |
+| port-to-notification latency | at most 12 cycles | 9 (10 after a one-cycle stall) | same RTL, no stage added | bench `test=latency` |
+| cells | about 48,000 | 47,419 at synthesis (`COALESCE_ENTRIES` = 9) | same netlist | synthesis |
+| utilization | 56% | 56.4% (cells, taps and macros over the core) | 56.4% | own check |
+| die | at most 25,300 um2 (locked goal) | 125.1 x 202.0 um, 25,258 um2 | same outline | sign-off goal |
+| outline | 1.6:1, long side north-south | 1.615:1 | same | own check |
+| pin sides | west, north after the ECO, east, south | 264 west, 66 east, 143 south | 132 west, 132 north, 66 east, 143 south | own check |
+| routing layers | M1 to M7 | nothing above M7 | same | sign-off |
+| SLVT | at most 28% of cells | 6.8% | 6.8% | own check |
+| clock skew | 80 ps | 68.4 ps at SS, 44.6 ps at FF over all sinks | 68.5 ps at SS, 44.6 ps at FF | own check |
+| static IR drop | 3% per rail, 3 mW per macro | VDD 1.65%, VSS 1.95% (aim 2%) | VDD 1.66%, VSS 1.95% | sign-off |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | sign-off |
+| coverage | 90% lines and branches | 100% and 100% | same RTL | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | sign-off |
+| scan | 16 chains, shift through each | 11,362 flops, each in its place in its chain | same chains | own check |
+| ECO changes | at most 3% of instances | not applicable | 166 of 63,693 (0.26%); sign-off counts 169 against a goal of 1,910 | own check, sign-off |
+| ECO clock tree | matches the base | not applicable | same cells, places, sinks and wires; insertion within 2.6 ps at SS and 1.3 ps at FF | own check, sign-off frozen |
+| ECO equivalence | ECO netlist equal to the frozen RTL | not applicable | proved | equivalence, sign-off |
 
 ## Status
 
@@ -46,22 +55,26 @@ Closed:
 - specification (`doc/spec.rst`), interface note (`doc/interface.rst`), design review table
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the RTL (`rtl/`, frozen at 406d9d4: [runs/rtl_freeze.rst](runs/rtl_freeze.rst))
-  and the self-checking testbench (`tb/`), passing on the RTL and on both netlists;
-- constraints for the functional and shift modes (`constraints/`);
-- the flow from synthesis to GDS (`flow/`), the full sign-off run and the project's own checks
-  (`scripts/`, `checks.mk`): scan shift through every chain, a four-state reset simulation, SLVT share,
-  skew, routed utilization, outline and pin sides, each shown to refuse a bad input;
-- hand-off views of the base revision (`make views`).
+  and the self-checking testbench (`tb/`), passing on the RTL and on the netlists of both revisions;
+- constraints for the functional and shift modes, and revision B's functional constraints (`constraints/`);
+- the flow from synthesis to GDS (`flow/`) at the 56% outline, and revision B's ECO (`eco/`);
+- the full sign-off of both revisions and the project's own checks on each final layout: scan shift through
+  every chain with each flop's place checked against the stitching order, four-state reset simulations, SLVT
+  share, skew, routed utilization (at least 55.5%), outline and pin sides, and for revision B the clock tree
+  match and the changed-instance count, each shown to refuse a bad input;
+- hand-off views of both revisions (`make views`), with pin maps and scan order, a check of the Liberty
+  models against the block's own port timing and a check of the interface note's pin tables.
 
 Open:
-- revision B: the ECO script, its sign-off configuration with the 520 ps and 500 ps budgets and the
-  instance count, and its views;
-- the locked planned size, `cells = 96000`, is twice the specification's 48,000 (row `lock_cells` in
-  `signoff/pending`);
-- hold at FF has 3.6 ps of margin, and the macros lead the register mean by 37 to 48 ps at SS, against a
-  plan of 45;
-- two control mutants survive: the flush drop during the walk, which no pin can show, and a statistics
-  counter's bit 26, which needs millions of events.
+- release 1.0 (`signoff run --release` on both configurations) has not been run;
+- two control mutants survive, and the specification's Verification section gives the reasons: the flush
+  drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
+  2^24 cycles or a preload that the testbench rules forbid;
+- the VSS drop is 1.95%, close to the grid's 2% aim (the limit is 3%), and the macros lead the register
+  mean by up to 53 ps at SS against a plan of 45;
+- the Liberty models were compared with the layout flow's timer, not the sign-off timer (integration notes,
+  What is not checked);
+- the equivalence proof lets registers without a reset take any value after the reset.
 
 The block is one flat level, so no flat timing across levels applies.
 
@@ -75,9 +88,10 @@ SIGNOFF PASS counts as signed off. The tools that run each step, and their versi
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (about 10 minutes) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
-| `make gds` | the flow to the routed database, DEF and GDS (about 4 minutes) |
-| `make signoff` | the flow to GDS, the full sign-off run (about 50 minutes, up to 36 GB) and the own checks |
-| `make views` | Liberty at SS, TT and FF, LEF, netlist, constraints, parasitics and GDS in `build/acn/views` |
+| `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
+| `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
+| `make signoff` | both revisions to GDS, the full sign-off run of each, side by side (about 80 minutes and 29 GB together), the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks (about 40 minutes) |
+| `make views` | for each revision: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn/views` and `build/acn_revb/views` |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
 
 `build/` holds every result and is not committed. The runs that decided something are recorded in
