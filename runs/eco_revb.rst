@@ -172,3 +172,15 @@ SLVT 6.8%, skew 68.5 ps at SS and 44.6 ps at FF on revision B, utilization 56.4%
 revision B pin sides, the clock tree and change count above, the Liberty against the block's port timing
 (largest gap 0.7 ps at SS and 0.4 ps at FF on both revisions) and the interface note's pin tables. The
 equivalence checker proved revision B's netlist equal to the RTL there too.
+
+Release 1.0
+-----------
+
+``signoff run --release`` ran on both configurations in the clean checkout of commit c52809c, side by side:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS acn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS acn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -107,3 +107,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,047
      - Revision B by ECO
+   * - release 1.0, both configurations with --release
+     - c52809c
+     - sign-off in full with the release bars
+     - +34.3 (base), +24.3 (revision B)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,047
+     - Revision B by ECO

@@ -11,7 +11,7 @@ to the ring writer. Control is AXI4-Lite. The block is one flat level, `acn`, in
 Both revisions are signed off. The base revision (request ports on the west edge) and revision B (ports 2 and
 3 on the north edge, made by ECO on the routed base) each gave **SIGNOFF PASS** in the sign-off runs recorded
 in `runs/signoff.csv`, on the layouts that the flow builds from commit cf8bcb9 on (later commits change no flow
-input), and the project's own checks pass on both final layouts. Release 1.0 is not declared yet: its runs had not ended when this README was written. Figures that rest on the
+input), and the project's own checks pass on both final layouts. This is **release 1.0**: `signoff run --release` gave SIGNOFF PASS on both configurations in a clean checkout of commit c52809c, whose design, constraints, flow and sign-off configuration are those of this commit. Figures that rest on the
 macro's typical-only Liberty are estimates. The records are [runs/outline_56.rst](runs/outline_56.rst) for the
 base and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
 
@@ -66,7 +66,6 @@ Closed:
   models against the block's own port timing and a check of the interface note's pin tables.
 
 Open:
-- release 1.0 (`signoff run --release` on both configurations) has not been run;
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid;
