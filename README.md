@@ -66,6 +66,9 @@ Closed:
   models against the block's own port timing and a check of the interface note's pin tables.
 
 Open:
+- `make signoff` built both revisions from a clean checkout and ran every own check, but the recorded and
+  release sign-off runs were started by hand in that checkout, and the target has not run end to end since it
+  was changed to run the two sign-offs side by side;
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid;
