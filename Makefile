@@ -5,14 +5,27 @@ SHELL := /bin/bash
 TOP := acn
 .DEFAULT_GOAL := all
 DESIGN_JSON ?= design.json
-B ?= build/$(TOP)
-ECO := build/$(TOP)_revb
+
+# SPEED GRADE
+# Release 1.0 runs core_clk at 1.0 GHz. GRADE=1100 builds the 1.1 GHz grade of the same RTL, with its own
+# constraints, build folders, checks and sign-off configurations.
+GRADE := 1000
+ifeq ($(GRADE),1000)
+CONFIG := $(TOP)
+FUNC_SDC := constraints/func.sdc
+FUNC_REVB_SDC := constraints/func_revb.sdc
+else
+CONFIG := $(TOP)_$(GRADE)
+FUNC_SDC := constraints/func_$(GRADE).sdc
+FUNC_REVB_SDC := constraints/func_$(GRADE)_revb.sdc
+endif
+B ?= build/$(CONFIG)
+ECO := $(B)_revb
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # The main build takes the RTL's own parameter values, so that every check sees one design. The trial
 # builds below override COALESCE_ENTRIES.
 RTL_PARAMETERS =
-FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SYNTH_DIR = $(B)/synth
 NETLIST = $(SYNTH_DIR)/acn.v
@@ -42,7 +55,7 @@ DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7* *xp*_ASAP7
 include tools/flow.mk
 
 # Layout stages read these from the environment.
-LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEF=$(MACRO_LEF) SS_LIBS="$(SS_LIBS)" MACRO_LIB=$(MACRO_LIB) \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST) STAGE_DIR=$(B)
 
@@ -176,13 +189,18 @@ check-floorplan-bad: $(B)/bad/4_dpl_flipped.def scripts/check_floorplan.tcl
 # EARLY SIGN-OFF
 .PHONY: early
 early: $(B)/4_dpl.odb
-	signoff run signoff/acn.toml --early $(B)/4_dpl.def
+	signoff run signoff/$(CONFIG).toml --early $(B)/4_dpl.def
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off, then the flow through scan stitching with its checks.
 SIGNOFF_CI_OUT := build/signoff/ci-function
 .PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow check-floorplan-bad
+ci: ci-function ci-flow check-floorplan-bad ci-1100
+
+# The 1.1 GHz grade has a netlist of its own, so its flow and equivalence run too.
+.PHONY: ci-1100
+ci-1100:
+	$(MAKE) GRADE=1100 ci-flow
 
 ci-function:
 	signoff run signoff/acn.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT)
@@ -197,7 +215,7 @@ $(ROUTE_STAGES): private LAYOUT_ENV += FF_LIBS="$(FF_LIBS)" CLOCK_HOOK=$(CLOCK_H
 FLOW_ROUTE := flow/settings_route.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
     flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON)
 
-$(B)/cts.sum: $(B)/4_dpl.odb flow/cts.tcl flow/macro_clocks.tcl $(CLOCK_HOOK) $(FLOW_ROUTE) FORCE
+$(B)/cts.sum: $(B)/4_dpl.odb flow/cts.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl $(CLOCK_HOOK) $(FLOW_ROUTE) FORCE
 	$(call sum,$(LAYOUT_ENV))
 $(B)/5_cts.odb: $(B)/cts.sum
 	$(call run_stage,flow/cts.tcl,$(B)/logs/5_cts.log)
@@ -241,10 +259,10 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
 # Feed points of the IR drop, where the block's M7 straps cross the top level's M8 straps of one rail.
-signoff/acn.sources.toml: $(B)/final/acn.def scripts/power_sources.py
+signoff/$(CONFIG).sources.toml: $(B)/final/acn.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-runs/acn_routed.png: $(B)/final/acn.def flow/picture.tcl
+runs/$(CONFIG)_routed.png: $(B)/final/acn.def flow/picture.tcl
 	@echo "picture: $@"
 	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
 	    || { tail -20 $(B)/logs/picture_routed.log; exit 1; }
@@ -282,31 +300,36 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 # checks on each final layout and on the hand-off views. The two sign-off runs go side by side with three
 # jobs each, which took about 80 minutes and 29 GB together.
 OWN_CHECKS := skew
-SIGNOFF_OUT := build/signoff/acn
+SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 3
 
 .PHONY: signoff signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
 # Every part runs whatever the verdict of the one before, and the target fails if any part failed.
 SIGNOFF_ARGS :=
 
-signoff: $(B)/final/acn.gds signoff/acn.sources.toml runs/acn_routed.png $(ECO)/final/acn.gds \
-    signoff/acn_eco.sources.toml runs/acn_revb_routed.png
+signoff: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(ECO)/final/acn.gds \
+    signoff/$(CONFIG)_eco.sources.toml runs/$(CONFIG)_revb_routed.png
 	@status=0; \
 	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-revb || status=1; \
-	    $(MAKE) own-checks own-checks-bad || status=1; \
+	    $(MAKE) own-checks own-checks-bad equiv-final || status=1; \
 	    $(MAKE) own-checks-revb own-checks-revb-bad || status=1; \
-	    $(MAKE) views check-views check-views-bad || status=1; \
+	    $(MAKE) views-grade check-views check-views-bad || status=1; \
 	    exit $$status
 
+# The 1.1 GHz grade's two configurations, in the same way.
+.PHONY: signoff-1100
+signoff-1100:
+	$(MAKE) GRADE=1100 signoff
+
 # Revision B's own checks read its final layout in a checks folder of its own.
-OWN_REVB = OWN_DEF=$(ECO)/final/acn.def SKEW_INPUT=$(ECO)/final/acn.def CHECKS_DIR=build/checks_revb PIN_REVISION=B
+OWN_REVB = OWN_DEF=$(ECO)/final/acn.def SKEW_INPUT=$(ECO)/final/acn.def CHECKS_DIR=$(CHECKS_DIR)_revb PIN_REVISION=B
 own-checks-revb:
 	$(MAKE) own-checks check-eco equiv-revb $(OWN_REVB)
 own-checks-revb-bad:
 	$(MAKE) check-eco-bad $(OWN_REVB)
 
 signoff-run:
-	signoff run signoff/acn.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)
 own-checks-bad: skew-bad

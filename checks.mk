@@ -2,7 +2,7 @@
 # They read the final DEF and a netlist written from it, and build neither, so that they never start the
 # layout flow. Another stage can be given, as in
 # make own-checks OWN_NETLIST=build/acn/3_stitch.v OWN_DEF=build/acn/4_dpl.def
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(patsubst $(TOP)%,%,$(CONFIG))
 OWN_DEF ?= $(B)/final/acn.def
 OWN_NETLIST ?= $(CHECKS_DIR)/netlist/$(basename $(notdir $(OWN_DEF))).v
 MACRO_MODEL := macros/fakeregfile_128x64.sv
@@ -51,8 +51,8 @@ $(CELL_MODELS): $(KIT_MODELS)
 # SCAN SHIFT
 # The testbench learns each chain's length and inversion from the shift itself. The flop count comes from
 # the netlist, so a flop left out of every chain is seen. Loads coded by chain and position then compare
-# every flop with its place in the order file of the stitching stage, which is turned into an include here.
-SCAN_ORDER ?= $(B)/scan_chains.txt
+# every flop with its place in the order file of the clock tree stage, which is turned into an include here.
+SCAN_ORDER ?= $(B)/scan_chains_reordered.txt
 
 # $(call scan_shift,NETLIST,INCLUDE_DIR)
 scan_shift = flops=$$(grep -cE '^\s*SDF[HL]x' $(1)) && \
@@ -165,8 +165,8 @@ own-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-util-bad c
 # it is newer than its inputs.
 ECO_CHECK_BASE_DEF ?= $(B)/final/acn.def
 ECO_CHECK_BASE_SPEF ?= $(B)/final/acn.spef
-ECO_CHECK_REVISION_DEF ?= build/$(TOP)_revb/final/acn.def
-ECO_CHECK_REVISION_SPEF ?= build/$(TOP)_revb/final/acn.spef
+ECO_CHECK_REVISION_DEF ?= $(ECO)/final/acn.def
+ECO_CHECK_REVISION_SPEF ?= $(ECO)/final/acn.spef
 ECO_CHECK_DIR ?= $(CHECKS_DIR)/eco
 ECO_CHECK_THREADS := 2
 ECO_CHECK_LIMIT := 3

@@ -2,12 +2,13 @@
 # The ECO script works on a copy of the routed base in a folder of its own, with the revision B constraints.
 # After a failed run, ECO_FROM=STEP (repair, route or final) starts it again at that step, from the database
 # that the step before it saved.
-FUNC_REVB_SDC := constraints/func_revb.sdc
 ECO_FROM := pins
 
 $(B)/final/acn.odb $(B)/final/acn.spef: $(B)/final/acn.def
 
-$(ECO)/base/acn.%: $(B)/final/acn.%
+# The final database and SPEF have no recipe of their own, so the copy also follows the DEF, which is remade
+# with them.
+$(ECO)/base/acn.%: $(B)/final/acn.% $(B)/final/acn.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -39,16 +40,25 @@ $(ECO)/final/acn.gds: $(ECO)/gds.sum
 	@$(ECO_GDS_ENV) GDS_DEF=$(ECO)/final/acn.def GDS_OUT=$@ $(GDS_CMD) flow/gds.py > $(ECO)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ECO)/logs/gds.log; exit 1; }
 
-runs/acn_revb_routed.png: $(ECO)/final/acn.def flow/picture.tcl
+runs/$(CONFIG)_revb_routed.png: $(ECO)/final/acn.def flow/picture.tcl
 	@echo "picture: $@"
 	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/picture.tcl > $(ECO)/logs/picture_routed.log 2>&1 \
 	    || { tail -20 $(ECO)/logs/picture_routed.log; exit 1; }
 
 # Feed points of the IR drop, as for the base.
-signoff/acn_eco.sources.toml: $(ECO)/final/acn.def scripts/power_sources.py
+signoff/$(CONFIG)_eco.sources.toml: $(ECO)/final/acn.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
 # EQUIVALENCE
+# The clock tree stage stitches the chains again, so the base's final netlist is proved as well as the
+# stitched one.
+FINAL_EQUIV_PASS := $(call equiv_pass,$(B)/final)
+$(FINAL_EQUIV_PASS): private EQUIV_NETLIST = $(OWN_NETLIST)
+$(FINAL_EQUIV_PASS): $(OWN_NETLIST)
+
+.PHONY: equiv-final
+equiv-final: $(FINAL_EQUIV_PASS)
+
 # The netlist of the ECO's final database against the RTL.
 ECO_EQUIV_PASS := $(call equiv_pass,$(ECO))
 $(ECO_EQUIV_PASS): private EQUIV_NETLIST = $(ECO)/final/acn.v
@@ -59,6 +69,6 @@ revb: $(ECO)/final/acn.gds
 
 equiv-revb: $(ECO_EQUIV_PASS)
 
-signoff-revb: $(ECO)/final/acn.gds signoff/acn_eco.sources.toml
-	signoff run signoff/acn_eco.toml -D base=$(B) -D eco=$(ECO) -j $(SIGNOFF_JOBS) --out build/signoff/acn_eco \
+signoff-revb: $(ECO)/final/acn.gds signoff/$(CONFIG)_eco.sources.toml
+	signoff run signoff/$(CONFIG)_eco.toml -D base=$(B) -D eco=$(ECO) -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_eco \
 	    $(SIGNOFF_ARGS)

@@ -8,12 +8,18 @@ VIEW_LIBS_FF := $(FF_LIBS)
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),acn_$(corner).lib) acn.lef acn.v acn_func.sdc acn_shift.sdc \
     acn.spef acn.gds acn_pins.tsv scan_chains.txt
 
-# The stitching stage writes the chains beside its database. Revision B keeps the base's chains.
-$(B)/scan_chains.txt: $(B)/3_stitch.odb
+# Timing settings in the layout tool's own commands. They stay out of tools/flow.mk, which is in every layout
+# stage's sum, so that a change to them redoes only the views.
+VIEW_HOOK := tools/timing_views.tcl
+
+# The clock tree stage writes the chains in their final order beside its database. Revision B keeps the
+# base's chains.
+$(B)/scan_chains_reordered.txt: $(B)/5_cts.odb
 
 # $(call revision_views,FOLDER,FUNCTIONAL SDC)
 define revision_views
-$(1)/views/%: private LAYOUT_ENV += VIEW_DB=$(1)/final/acn.odb VIEW_SPEF=$(1)/views/acn.spef VIEW_DIR=$(1)/views
+$(1)/views/%: private LAYOUT_ENV += VIEW_DB=$(1)/final/acn.odb VIEW_SPEF=$(1)/views/acn.spef VIEW_DIR=$(1)/views \
+    VIEW_HOOK=$(VIEW_HOOK)
 
 # The timing views are written from a copy of the constraints without the ports' driving cell, which the
 # timing model would otherwise count into every arc.
@@ -32,7 +38,7 @@ $(1)/views/acn.spef: $(1)/final/acn.def scripts/extract_spef.tcl
 	    || { tail -20 $(1)/logs/views_spef.log; rm -f $$@; exit 1; }
 
 $(1)/views/acn_%.lib: private LAYOUT_ENV += VIEW_CORNER=$$* VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SDC=$(1)/views/acn_liberty.sdc
-$(1)/views/acn_%.lib: $(1)/final/acn.def $(1)/views/acn.spef $(1)/views/acn_liberty.sdc flow/views.tcl
+$(1)/views/acn_%.lib: $(1)/final/acn.def $(1)/views/acn.spef $(1)/views/acn_liberty.sdc flow/views.tcl $(VIEW_HOOK)
 	$$(call run_stage,flow/views.tcl,$(1)/logs/views_$$*.log)
 
 $(1)/views/acn_func.sdc: private LAYOUT_ENV += VIEW_MODE=func VIEW_LIBS="$$(SS_LIBS)" VIEW_SDC=$(2)
@@ -53,7 +59,7 @@ $(1)/views/acn_pins.tsv: $(1)/final/acn.def scripts/pin_map.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_map.py $$< $$@
 
-$(1)/views/scan_chains.txt: $(B)/scan_chains.txt
+$(1)/views/scan_chains.txt: $(B)/scan_chains_reordered.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -61,8 +67,12 @@ endef
 $(eval $(call revision_views,$(B),$(FUNC_SDC)))
 $(eval $(call revision_views,$(ECO),$(FUNC_REVB_SDC)))
 
-.PHONY: views views-base views-revb
-views: views-base views-revb
+# Every grade's views. The sign-off of a grade builds its own.
+GRADES := 1000 1100
+.PHONY: views views-grade views-base views-revb
+views:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
+views-grade: views-base views-revb
 views-base: $(addprefix $(B)/views/,$(VIEW_FILES))
 	@ls -l $(B)/views
 views-revb: $(addprefix $(ECO)/views/,$(VIEW_FILES))
@@ -70,7 +80,8 @@ views-revb: $(addprefix $(ECO)/views/,$(VIEW_FILES))
 
 # PORT TIMING OF THE VIEWS
 # Each revision's SS and FF view is read at a one-instance top with the port budgets and compared with the
-# layout tool's timing of the final database and its SPEF at the same corner. The view's tables are
+# layout tool's timing of the final database and its SPEF at the same corner. Both sides read the constraints
+# without driving cells and time gates input by input, as the sign-off timer does. The view's tables are
 # interpolated, and the top derates its delay arcs, which left gaps of up to 1.0 ps on the base.
 PORT_TOLERANCE := 2
 PORT_CORNERS := SS FF
@@ -78,7 +89,7 @@ PORT_CORNERS := SS FF
 # $(call port_layout,FOLDER,CORNER)
 port_layout = $(LAYOUT_ENV) PORT_CORNER=$(2) PORT_FIGURES=$(1)/views/check/layout_$(2).txt \
     PORT_LIBS="$(VIEW_LIBS_$(2))" PORT_DB=$(1)/final/acn.odb PORT_SPEF=$(1)/views/acn.spef \
-    PORT_SDC=$(1)/views/acn_liberty.sdc $(PNR_CMD) scripts/check_port_timing.tcl
+    PORT_SDC=$(1)/views/acn_liberty.sdc VIEW_HOOK=$(VIEW_HOOK) $(PNR_CMD) scripts/check_port_timing.tcl
 
 # $(call port_view,FOLDER,CORNER,LIBERTY,OUTPUT PREFIX)
 port_view = $(LAYOUT_ENV) PORT_CORNER=$(2) PORT_FIGURES=$(1)/views/check/layout_$(2).txt PORT_LIBERTY=$(3) \
@@ -97,8 +108,8 @@ define port_check
 
 endef
 
-port_inputs = scripts/check_port_timing.tcl $(foreach folder,$(1),$(addprefix $(folder)/,final/acn.def views/acn.lef \
-    views/acn.spef views/acn_liberty.sdc $(foreach corner,$(PORT_CORNERS),views/acn_$(corner).lib)))
+port_inputs = scripts/check_port_timing.tcl $(VIEW_HOOK) $(foreach folder,$(1),$(addprefix $(folder)/,final/acn.def \
+    views/acn.lef views/acn.spef views/acn_liberty.sdc $(foreach corner,$(PORT_CORNERS),views/acn_$(corner).lib)))
 
 .PHONY: check-port-timing check-port-timing-bad
 check-port-timing: $(call port_inputs,$(B) $(ECO))

@@ -260,9 +260,12 @@ if {[runs repair]} {
 
     # TIMING
     # Setup repair keeps the logic and the clock tree as they are. A hold margin just under zero pads no end
-    # that already meets hold, so hold buffers go only where a path misses.
+    # that already meets hold, so hold buffers go only where a path misses. Without a setup margin, port 0's
+    # reserved-bit check, which carries the base's hold buffers, was left at +3.5 ps under the 520 ps budget,
+    # within what the sign-off timer may differ by.
+    set setup_margin 15                      ;# ps
     repair_design
-    repair_timing -setup -skip_last_gasp -skip_pin_swap
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin $setup_margin
     repair_timing -hold -hold_margin -0.1
 
     # LEGALIZE

@@ -76,6 +76,9 @@ while {[set cfg_mean [mean_arrival $cfg_pins slow]] < $core_mean - $step / 2} {
 puts [format "cfg_clk balance: %d buffers, %d crossing core_clk registers at %.1f ps, cfg_clk registers at %.1f ps" \
     $count [dict size $crossing] $core_mean [mean_arrival $cfg_pins slow]]
 
+# SCAN CHAINS
+source flow/scan_reorder.tcl
+
 # REPAIR
 # Port budgets now count from the mean arrival of the tree, so the constraints are read again. Setup
 # repair is kept off the tree (-skip_last_gasp), which it had skewed by 25 ps.

@@ -5,6 +5,16 @@ set macro_clock_pins {rclk wclk}
 set macro_clock_lead 45                  ;# ps, macro clock pins ahead of the register mean at the slow corner
 set macro_clock_buffers {BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set macro_clock_reach 40                 ;# um, farthest tap of the register tree for a macro's buffer
+
+# The 1.1 GHz grade's tree is built of SLVT buffers, whose taps lie further apart in time. With the three RVT
+# buffers alone its macros came out from 19 ps early to 38 ps late, so they also take LVT and SLVT buffers,
+# from taps up to 60 um away.
+if {$::env(GRADE) == 1100} {
+    set macro_clock_buffers [concat $macro_clock_buffers \
+        {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+        {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+    set macro_clock_reach 60
+}
 set delay_buffer BUFx2_ASAP7_75t_R
 set clock_repair_skew 25                 ;# ps, aim of the second pass over the tree with the macros hung on
 

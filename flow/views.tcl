@@ -8,6 +8,11 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIB)] {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
+# Gates are timed input by input, as at sign-off. With inputs that carry one signal timed as switching
+# together, the models were up to 14 ps pessimistic at SS on some AXI4-Lite inputs and ntf_ready.
+source $::env(VIEW_HOOK)
+time_inputs_apart
+
 # CONSTRAINTS
 # The parasitics come first, as at sign-off, so that the budgets' reference registers are chosen on the
 # extracted clock tree.

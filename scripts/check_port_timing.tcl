@@ -49,6 +49,8 @@ if {[info exists ::env(PORT_LIBERTY)]} {
     }
     read_db $::env(PORT_DB)
     read_spef $::env(PORT_SPEF)
+    source $::env(VIEW_HOOK)
+    time_inputs_apart
 }
 
 # CONSTRAINTS
