@@ -262,10 +262,13 @@ if {[runs repair]} {
     # Setup repair keeps the logic and the clock tree as they are. A hold margin just under zero pads no end
     # that already meets hold, so hold buffers go only where a path misses. Without a setup margin, port 0's
     # reserved-bit check, which carries the base's hold buffers, was left at +3.5 ps under the 520 ps budget,
-    # within what the sign-off timer may differ by.
+    # within what the sign-off timer may differ by. A cell that repair makes wider is moved by the legalizer,
+    # which the frozen placement forbids, so setup repair swaps threshold voltages and buffers but sizes
+    # nothing.
     set setup_margin 15                      ;# ps
     repair_design
-    repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin $setup_margin \
+        -sequence {vt_swap buffer unbuffer}
     repair_timing -hold -hold_margin -0.1
 
     # LEGALIZE
@@ -337,9 +340,35 @@ if {[runs repair]} {
 
     # GLOBAL ROUTE
     # Every net on a new, resized or moved cell, and every net that a removed cell left, loses its wires and is
-    # routed again.
+    # routed again. A cell that only took another threshold voltage in place keeps pins of the same shapes, so
+    # its nets keep their wires: with them routed again, the router also moved a clock leaf's wires nearby.
+    proc same_pins {old new} {
+        if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+            return 0
+        }
+        foreach mterm [$old getMTerms] {
+            set other [$new findMTerm [$mterm getName]]
+            if {$other eq "NULL"} {
+                return 0
+            }
+            set box [$mterm getBBox]
+            set other_box [$other getBBox]
+            foreach side {xMin yMin xMax yMax} {
+                if {[$box $side] != [$other_box $side]} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
     set rerouted [dict create]
     foreach inst $changed {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
+                ![dict exists $moved_buffers $name]} {
+            set old [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+            if {[same_pins $old [$inst getMaster]]} continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -13,7 +13,8 @@ gds = "$eco/final/acn.gds"
 
 # The feed points under the top level's M8 straps are in the include above, which make writes from the ECO's DEF.
 [power]
-workload = "test=workload"
+# The bench runs core_clk at the grade's period, and cfg_clk at twice it.
+workload = "test=workload +period_ns=0.909"
 
 [[mode]]
 name = "func"
