@@ -8,32 +8,44 @@ specification (Russet-ACN specification).
 Clocks
 ------
 
-* ``core_clk`` is 1.0 GHz. Its pin is at the centre of the south edge.
-* ``cfg_clk`` is 500 MHz, divided from ``core_clk`` by the top. Its rising edges must fall on every other
+* ``core_clk`` is 1.0 GHz in release 1.0 and 1.1 GHz in the faster speed grade. Its pin is at the centre of
+  the south edge.
+* ``cfg_clk`` is half of ``core_clk`` (500 or 550 MHz), divided from ``core_clk`` by the top. Its rising edges must fall on every other
   ``core_clk`` rising edge, because paths between the two clocks are timed at one ``core_clk`` period and
   have no synchronizer. The block's ``cfg_clk`` tree is balanced to the ``core_clk`` insertion delay at
   the crossing registers, so the top must deliver the two clocks to the block's pins in phase.
 * In the shift mode both pins carry the 100 MHz shift clock in phase.
 
-The insertion delays below are the mean arrival at the registers, from the routed and extracted base
+The insertion delays below are the mean arrival at the registers, from each grade's routed and extracted base
 revision by the project's skew script. Revision B keeps the same tree, and its own check holds every sink's
-arrival to the base's within 2 ps.
+arrival to the base's within 5 ps (2 ps or less was measured).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - SS
-     - FF
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.1 GHz, SS
+     - 1.1 GHz, FF
    * - ``core_clk`` registers
-     - 333.2 ps
-     - 182.5 ps
+     - 324.7 ps
+     - 182.0 ps
+     - 209.9 ps
+     - 131.5 ps
    * - ``cfg_clk`` registers
-     - 318.3 ps
-     - 165.0 ps
+     - 318.2 ps
+     - 164.9 ps
+     - 213.0 ps
+     - 117.3 ps
    * - macro clock pins, ahead of the ``core_clk`` mean
-     - 37.8 to 52.9 ps
-     - 19.8 to 34.8 ps
+     - 22.2 to 44.5 ps
+     - 14.0 to 30.4 ps
+     - 29.5 to 44.7 ps
+     - 14.6 to 31.9 ps
+
+The 1.1 GHz grade's tree is built of SLVT buffers, so its insertion delay is about a third shorter. A top
+that carries both grades must balance to the grade that it places.
 
 A top that balances its own registers to the block should use these figures or the Liberty views, whose
 clock-to-output and setup arcs already carry the tree.
@@ -42,7 +54,7 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are synchronous and active low. Each must meet setup and hold to its own
-clock at the pin (40% of the period is budgeted outside the block). Either may be asserted alone, for one
+clock at the pin (40% of the period is budgeted outside the block, in either grade). Either may be asserted alone, for one
 cycle or more. A reset never starts a flush.
 
 Port budgets
@@ -52,23 +64,40 @@ Port budgets
    :header-rows: 1
 
    * - ports
-     - base revision
-     - revision B
+     - 1.0 GHz, base revision
+     - 1.0 GHz, revision B
+     - 1.1 GHz, base revision
+     - 1.1 GHz, revision B
    * - request inputs
      - 400 ps input delay
      - 520 ps for all four ports
+     - 364 ps
+     - 473 ps for all four ports
    * - ``reqP_ready``
      - 400 ps output delay
      - 400 ps
+     - 364 ps
+     - 364 ps
    * - ``ntf_valid``, ``ntf_data``
      - 400 ps output delay
      - 500 ps
+     - 364 ps
+     - 455 ps
    * - ``ntf_ready``
      - 400 ps input delay
      - 400 ps
+     - 364 ps
+     - 364 ps
    * - AXI4-Lite
      - 900 ps in and out on ``cfg_clk``
      - 900 ps
+     - 818 ps
+     - 818 ps
+   * - resets, scan ports
+     - 40% of their clock's period
+     - the same
+     - the same
+     - the same
 
 Budgets count from the mean clock arrival at the block's port registers. Every such register is a flop
 beside its pin, so the block's own share of each port path is short.
@@ -88,6 +117,11 @@ y = 10 + 40k um and VSS at y = 30 + 40k um in the block's coordinates. The block
 static drop from those points, with 3 mW for each of its 18 macros, and leaves 1% of the 3% limit to the top's
 M8 and M9. A top whose M8 pitch or alignment differs must repeat the block's drop analysis.
 
+The 1.1 GHz grade draws 3.3 mW a macro and 186 mW in all in the workload, against 169 mW at 1.0 GHz, on the
+same grid. Its VDD drop stays under the 2% aim (1.82%), but its VSS drop is 2.16%, worst at the clock buffer
+of the queue macro ``u_ntf_queue.u_queue1``. A top that places the 1.1 GHz grade therefore has 0.84% of the 3%
+limit left for its own M8 and M9 on VSS, and 1.18% on VDD.
+
 Scan
 ----
 
@@ -103,15 +137,18 @@ moves the data, valid and ready pins of ports 2 and 3 to the west half of the no
 interface note gives, with the tighter budgets above. RTL, latency, SRAM placement and the clock tree are the
 same in both revisions. Both are delivered, each with its own pin map, until the partition review decides.
 
-Revision B is an ECO on the routed base. It moves the 132 pins and their port buffers, and resizes 37 cells on
-the paths from the moved pins to the port registers, most of them to a faster threshold voltage. It adds no cell, and its
-clock cells, clock wires and every other cell are those of the base.
+Revision B is an ECO on the routed base of each grade. It moves the 132 pins and their port buffers, and
+swaps the threshold voltage of some cells on the paths between the request and notification ports and their
+registers (60 at 1.0 GHz, 37 at 1.1 GHz). It adds no cell and sizes none, and its clock cells, clock wires and
+every other cell are those of the base.
 
 Views
 -----
 
-``make views`` writes each revision's views, the base's in ``build/acn/views`` and revision B's in
-``build/acn_revb/views``.
+``make views`` writes the views of both revisions of both grades: release 1.0's in ``build/acn/views`` and
+``build/acn_revb/views``, the 1.1 GHz grade's in ``build/acn_1100/views`` and ``build/acn_1100_revb/views``.
+Each grade's Liberty holds only its own grade's timing. The pins are the same in both grades, and each
+LEF's obstructions follow its own grade's routing.
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +177,53 @@ Views
 The setup and hold arcs of the timing models carry the block's 5% derates. Their clock-to-output and clock
 arcs do not, so the top's own derates apply to them. Read at a one-instance top with the block's budgets, the
 models give each port's setup, hold and clock-to-output within 2 ps of the block's own timing of the same
-port by the layout flow's timer (``make check-port-timing``).
+port (``make check-port-timing``).
+
+Port timing against the sign-off timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared release 1.0's SS and FF models of the base with the sign-off timer on the same layout. A session
+with the sign-off timer's settings reproduced the slacks of its reports to 0.001 ps, and each model was read
+at a one-instance top with the same constraints.
+
+The layout tool times the inputs of a gate that carry one signal as switching together, and the sign-off
+timer times them one by one. The models took the layout tool's way and were pessimistic by up to 14.2 ps at
+SS and 8.5 ps at FF on some AXI4-Lite inputs and on ``ntf_ready``. The views and their port check now time
+gates input by input.
+
+Clock reconvergence pessimism removal, the clock network's derates and the budgets' reference register move
+no figure between the two timers. The sign-off timer gives no credit on any port path, both derate the clock
+tree alike, and every figure counts from the block's clock pin. The ports' driving cells move every figure,
+because a BUFx2 on ``core_clk`` makes the tree 13.4 ps later at SS, but a model takes its clock pin's slew
+from the top and agrees once the top drives the pins alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - figures beyond 2 ps, before
+     - after
+     - worst port before (model, sign-off timer)
+   * - SS
+     - 18 of 896
+     - none, largest 0.9 ps
+     - ``axil_araddr[5]`` hold, 193.8 ps against 179.6 ps
+   * - FF
+     - 17 of 896
+     - none, largest 0.5 ps
+     - ``axil_araddr[2]`` setup, 158.9 ps against 150.3 ps
+
+The figures above are without driving cells on the inputs, as the views are written. With the sign-off
+timer's BUFx2 drivers at the top, every figure agrees within 0.7 ps except those of ``scan_in[1]``,
+``scan_in[2]`` and ``scan_in[5]`` to ``scan_in[14]``. Their unbuffered nets of up to 18 fF and 2.1 kOhm are a
+lumped capacitance in Liberty, so the models differ by up to 8.9 ps at SS and 7.8 ps at FF in either
+direction. A top should keep 9 ps of hold margin on those inputs.
 
 What is not checked
 -------------------
 
-* The port timing of the models was compared with the layout flow's timer, not with the sign-off timer. On
-  the earlier base layout a comparison with the sign-off timer found the models pessimistic by up to 17 ps on
-  12 of 896 figures at SS and by up to 10 ps on 20 figures at FF, and never optimistic.
+* The comparison with the sign-off timer above was made once, on release 1.0's base. Revision B and the
+  1.1 GHz grade are compared with the layout flow's timer, set as above, by ``make check-port-timing``.
 * The TT model, the shift mode's timing in the models and the written SDC files are not compared with
   anything.
 * Flat timing of the block inside the top, and the drop of the top's M8 and M9, are the top's to check.

@@ -356,13 +356,21 @@ Clock tree, scan and clock gates
 clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind
 its own buffer, at a tap that clocks them about 45 ps early. That covers their 50 ps hold at the inputs
 without thousands of hold buffers and gives the read path the same time. After the tree is evened out with
-the macros on it, they lead the register mean by 37 to 48 ps at SS and 20 to 32 ps at FF. The routed
-insertion delay is 309 ps at SS and 175 ps at FF, and every sink, macros included, lies within 67 ps at SS
-and 41 ps at FF, against the 80 ps target, by our own script.
+the macros on it, they lead the register mean by 22 to 45 ps at SS and 14 to 30 ps at FF. The routed
+insertion delay is 325 ps at SS and 182 ps at FF, and every sink, macros included, lies within 63 ps at SS
+and 43 ps at FF, against the 80 ps target, by our own script.
 
 Every register group with an enable has an ``acn_clock_gate`` instance in the RTL. Synthesis maps plain
 flops. The layout flow swaps every flop for a scan flop after the floorplan and stitches 16 chains by
 placement after global placement. The ``cfg_clk`` flops form their own chain, so no chain changes clock.
+
+A shift from one clock leaf to another sees the skew between the two leaves as hold, and chains stitched by
+place hop between leaves at most flops. Once the tree is built, the clock tree stage therefore takes each
+chain's flops leaf by leaf, in the order in which the chain first met each leaf, and stitches them again
+before any hold repair. Each chain keeps its flops, its ports and its last flop, whose path to ``scan_out``
+may share buffers with its functional loads. The hops between leaves fall from 8,058 to about 1,250, and the
+hold buffers of the base from 4,688 to 2,260. The stage writes the final order, which the scan check and the
+hand-off view read.
 
 Power grid
 ----------
@@ -430,6 +438,77 @@ and routed again, and the rows are filled once more. An own check holds the cloc
 masters, places, sinks and wires, and each sink's insertion within 5 ps at SS and FF) and counts the changed
 instances against 3% of the base's placed instances, fill and decap aside. The equivalence checker proves the
 ECO's netlist equal to the RTL.
+
+
+Speed grade at 1.1 GHz
+----------------------
+
+The block has a faster speed grade that takes the same slot in the top's floorplan. It is built from the same
+RTL and bench, with the same latency and throughput, and keeps release 1.0's outline (125.06 x 201.96 um),
+pins, and the place and orientation of all 18 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``core_clk``
+     - 909 ps
+     - as at 1.0 GHz
+   * - ``cfg_clk``
+     - 1,818 ps, divided by the top as at 1.0 GHz
+     - as at 1.0 GHz
+   * - shift clock
+     - 10 ns, unchanged
+     - as at 1.0 GHz
+
+The port budgets keep the base revision's share of the period, and revision B keeps its own shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base revision
+     - revision B
+   * - request inputs
+     - 364 ps (40%)
+     - 473 ps (52%) on all four ports
+   * - ``reqP_ready``
+     - 364 ps (40%)
+     - 364 ps
+   * - ``ntf_valid``, ``ntf_data``
+     - 364 ps (40%)
+     - 455 ps (50%)
+   * - ``ntf_ready``
+     - 364 ps (40%)
+     - 364 ps
+   * - AXI4-Lite, in and out
+     - 818 ps (45% of ``cfg_clk``)
+     - 818 ps
+   * - resets, scan ports
+     - 40% of their clock's period (364 ps, or 728 ps on ``cfg_clk``)
+     - the same
+
+The uncertainties (30 ps setup, 8 ps hold), the 5% OCV, the corners, the 28% SLVT share, the 80 ps skew
+target, M1 to M7 and the 3% static drop per rail apply as at 1.0 GHz. The macro's 3 mW is scaled with the
+clock to 3.3 mW. The grade's constraints are ``constraints/func_1100.sdc`` and ``func_1100_revb.sdc``. The
+shift constraints serve both grades.
+
+Synthesis and every repair aim at 909 ps, which takes SLVT cells where the E stage and the coalescing compare
+need them. The tree builder then also picks SLVT clock buffers, so the insertion delay is about a third
+shorter than at 1.0 GHz and the tree's taps lie further apart in time. With the RVT macro clock buffers alone
+the macros came out from 19 ps ahead of their target to 38 ps behind it, and the skew over all sinks reached
+79.7 ps. Their buffers are therefore chosen from the RVT, LVT and SLVT versions of the three sizes, on taps up
+to 60 um away, which puts the macros 31 to 45 ps ahead of the register mean at SS. Every other setting of the
+flow is the base's. Revision B at 1.1 GHz is the same ECO
+script on the grade's routed base.
+
+The clock tree's leaf nets keep the default spacing in both grades. Double spacing on the 785 leaf nets
+(27.5 mm of wire, mostly on M3 and M4) would block one more track along each of them, about 6% of the routed
+signal wire, and cost 6 ps of setup at SS in a trial run of the grade. It cut the largest change of insertion
+delay that revision B's new routes cause from 1.7 to 1.3 ps at SS, against the ECO check's 5 ps tolerance,
+which is too little to pay for.
 
 Verification
 ------------

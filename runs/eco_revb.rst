@@ -184,3 +184,44 @@ Release 1.0
    SIGNOFF PASS acn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       18 of 18 items passed
    SIGNOFF PASS acn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B on the new base
+--------------------------
+
+The base changed for release 1.1 (hold buffer record), and revision B was made again by the same script.
+
+The first run left setup at +3.5 ps under the 520 ps budget, on port 0's reserved-bit check: the request
+inputs' OR tree of RVT cells now carries two of the base's hold buffers, and the base's 120 ps of slack at
+400 ps shrinks by the 120 ps of the new budget. The script repairs the request inputs' cones of all four ports,
+but only to zero, so the next run aimed 15 ps further. That repair made 60 cells new sizes, some of them wider,
+and the legalizer moved two of them by one site (``_083939_``, INVx1 to INVx2, and ``hold10471``, BUFx2 to
+BUFx3). Sign-off's frozen placement refused it:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed
+           fail placement: 2 changes: _083939_ (was 2.376 116.37 MX, is 2.322 116.37 MX), hold10471 (was 6.372 106.38 R0, is 6.318 106.38 R0)
+
+Setup repair in the ECO now swaps threshold voltages and buffers, and sizes nothing, so every kept cell stays
+on its site. Both grades' revision B were made again this way; the 1.1 GHz grade's first revision B had
+resized only to narrower cells and had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, extracted)
+     - no margin
+     - 15 ps margin, sizing
+     - 15 ps margin, no sizing
+   * - setup at SS (ps)
+     - +3.5
+     - +17.0
+     - +23.8, the base's own worst path
+   * - hold at FF (ps)
+     - +4.4
+     - +4.4
+     - +4.4, the base's ``axil_wdata`` path into the threshold register
+   * - instances changed
+     - 173
+     - 186, 60 resized
+     - 180, none to another size

@@ -117,3 +117,63 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,047
      - Revision B by ECO
+   * - base, chains restitched by clock leaf (hold buffers 4,688 to 2,260)
+     - 8f43a11
+     - detailed route, fill, extracted; sign-off's slack, placement, routing and power recorded
+     - +31.5
+     - 0
+     - +2.9 (TT), +4.4 (FF)
+     - 0
+     - 0
+     - 13,867
+     - Hold buffers
+   * - revision B on the new base, 15 ps setup margin with sizing
+     - before 0e1ecbe
+     - ECO, detailed route; sign-off's frozen placement failed (two cells moved by a site)
+     - +17.0 (flow)
+     - 0
+     - +4.4 (flow, FF)
+     - 0
+     - 0
+     - 13,867
+     - Revision B by ECO
+   * - revision B on the new base, no sizing
+     - 0e1ecbe
+     - ECO, detailed route, GDS; own clock wire check fails on one leaf
+     - +23.8 (flow)
+     - 0
+     - +4.4 (flow, FF)
+     - 0
+     - 0
+     - 13,867
+     - Revision B by ECO
+   * - 1.1 GHz grade, run G1 (release 1.0's flow at 909 ps)
+     - before 8f43a11
+     - detailed route, fill, extracted; skew 79.7 ps at SS
+     - +45.1 (flow)
+     - 0
+     - +5.8 (flow, FF)
+     - 0
+     - 0
+     - 13,899
+     - Speed grade at 1.1 GHz
+   * - 1.1 GHz grade, run G2 (macro clock buffers of three threshold voltages)
+     - before 8f43a11
+     - detailed route, fill, extracted; skew 57.1 ps at SS
+     - +47.8 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - 0
+     - 13,882
+     - Speed grade at 1.1 GHz
+   * - 1.1 GHz grade, run G4 (chains keep their last flop)
+     - 8f43a11
+     - GDS, sign-off in full with --record (power and IR again at the grade's period)
+     - +38.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,888
+     - Speed grade at 1.1 GHz

@@ -3,80 +3,99 @@
 Russet-ACN is the access-counter migration notifier of one GPU memory partition. Four link-ingress ports
 carry remote accesses into four set-associative counter-cache banks, which count them per 2 MB region, and
 a region whose count reaches the programmed threshold is posted as a 64-bit record on a valid/ready stream
-to the ring writer. Control is AXI4-Lite. The block is one flat level, `acn`, in ASAP7 at 1.0 GHz
-(SS, 0.63 V, 100 C), with 18 `fakeregfile_128x64` macros.
+to the ring writer. Control is AXI4-Lite. The block is one flat level, `acn`, in ASAP7 with 18
+`fakeregfile_128x64` macros, built in two speed grades from one RTL: 1.0 GHz and 1.1 GHz (SS, 0.63 V, 100 C).
 
 <img src="runs/acn_routed.png" alt="routed layout" width="180">
 
-Both revisions are signed off. The base revision (request ports on the west edge) and revision B (ports 2 and
-3 on the north edge, made by ECO on the routed base) each gave **SIGNOFF PASS** in the sign-off runs recorded
-in `runs/signoff.csv`, on the layouts that the flow builds from commit cf8bcb9 on (later commits change no flow
-input), and the project's own checks pass on both final layouts. This is **release 1.0**: `signoff run --release` gave SIGNOFF PASS on both configurations in a clean checkout of commit c52809c, whose design, constraints, flow and sign-off configuration are those of this commit. Figures that rest on the
-macro's typical-only Liberty are estimates. The records are [runs/outline_56.rst](runs/outline_56.rst) for the
-base and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
+Release 1.0 (1.0 GHz) and the 1.1 GHz speed grade each have two configurations: the base revision, with the
+request ports on the west edge, and revision B, with ports 2 and 3 on the north edge, made by ECO on the
+routed base. @@RELEASE@@ Figures that rest on the macro's typical-only Liberty are estimates. The records are
+[runs/grade_1100.rst](runs/grade_1100.rst) for the grade, [runs/hold_buffers.rst](runs/hold_buffers.rst) for
+the change to the base that both grades share, and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
 
 ## Targets and results
 
-| target | requirement | base revision | revision B | run |
-|---|---|---|---|---|
-| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +34.3 ps | +24.3 ps | sign-off |
-| hold | SS and FF, 8 ps uncertainty | +17.2 ps at SS, +8.7 ps at FF | +17.2 ps at SS, +8.7 ps at FF | sign-off |
-| cfg_clk | 500 MHz, related to core_clk | timed together, crossings at one core_clk period | same | sign-off |
-| shift mode | 100 MHz | setup and hold met | met | sign-off |
-| request inputs | 400 ps (base), 520 ps (revision B) | met | met | sign-off |
-| reqP_ready outputs | 400 ps | met | met | sign-off |
-| notification outputs | 400 ps (base), 500 ps (revision B) | met | met, +119.1 ps at SS | sign-off |
-| ntf_ready input | 400 ps | met | met | sign-off |
-| AXI4-Lite | 900 ps in and out | met | met | sign-off |
-| port register skew | sign-off's bound of 50 ps | 14.9 ps at SS | 14.3 ps at SS | sign-off |
-| updates | 4 a cycle | 4.000 | same RTL | bench `test=workload` |
-| notifications | 1 a cycle | 1.000 | same RTL | bench `test=workload` |
-| port-to-notification latency | at most 12 cycles | 9 (10 after a one-cycle stall) | same RTL, no stage added | bench `test=latency` |
-| cells | about 48,000 | 47,419 at synthesis (`COALESCE_ENTRIES` = 9) | same netlist | synthesis |
-| utilization | 56% | 56.4% (cells, taps and macros over the core) | 56.4% | own check |
-| die | at most 25,300 um2 (locked goal) | 125.1 x 202.0 um, 25,258 um2 | same outline | sign-off goal |
-| outline | 1.6:1, long side north-south | 1.615:1 | same | own check |
-| pin sides | west, north after the ECO, east, south | 264 west, 66 east, 143 south | 132 west, 132 north, 66 east, 143 south | own check |
-| routing layers | M1 to M7 | nothing above M7 | same | sign-off |
-| SLVT | at most 28% of cells | 6.8% | 6.8% | own check |
-| clock skew | 80 ps | 68.4 ps at SS, 44.6 ps at FF over all sinks | 68.5 ps at SS, 44.6 ps at FF | own check |
-| static IR drop | 3% per rail, 3 mW per macro | VDD 1.65%, VSS 1.95% (aim 2%) | VDD 1.66%, VSS 1.95% | sign-off |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | sign-off |
-| coverage | 90% lines and branches | 100% and 100% | same RTL | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | sign-off |
-| scan | 16 chains, shift through each | 11,362 flops, each in its place in its chain | same chains | own check |
-| ECO changes | at most 3% of instances | not applicable | 166 of 63,693 (0.26%); sign-off counts 169 against a goal of 1,910 | own check, sign-off |
-| ECO clock tree | matches the base | not applicable | same cells, places, sinks and wires; insertion within 2.6 ps at SS and 1.3 ps at FF | own check, sign-off frozen |
-| ECO equivalence | ECO netlist equal to the frozen RTL | not applicable | proved | equivalence, sign-off |
+Sign-off figures are from the runs named in the last column (SS, 0.63 V, 100 C for setup); own checks ran
+on the same layouts.
+
+| target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
+|---|---|---|---|---|---|---|
+| core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | @@S1@@ | @@S2@@ | @@S3@@ | @@S4@@ | sign-off |
+| hold | SS and FF, 8 ps uncertainty | @@H1@@ | @@H2@@ | @@H3@@ | @@H4@@ | sign-off |
+| cfg_clk | half of core_clk, related | crossings at one core_clk period | same | same | same | sign-off |
+| shift mode | 100 MHz | met | met | met | met | sign-off |
+| request inputs | 400 ps, 520 ps (revision B); 364 ps, 473 ps at 1.1 GHz | met | met | met | met | sign-off |
+| reqP_ready outputs | 400 ps; 364 ps at 1.1 GHz | met | met | met | met | sign-off |
+| notification outputs | 400 ps, 500 ps (revision B); 364 ps, 455 ps at 1.1 GHz | met | met | met | met | sign-off |
+| ntf_ready input | 400 ps; 364 ps at 1.1 GHz | met | met | met | met | sign-off |
+| AXI4-Lite | 900 ps in and out; 818 ps at 1.1 GHz | met | met | met | met | sign-off |
+| updates | 4 a cycle | 4.000 | same RTL | 4.000 | same RTL | bench `test=workload` |
+| notifications | 1 a cycle | 1.000 | same RTL | 1.000 | same RTL | bench `test=workload` |
+| port-to-notification latency | at most 12 cycles | 9 (10 after a one-cycle stall) | same | 9 | same | bench `test=latency` |
+| cells | about 48,000 | 47,419 at synthesis (`COALESCE_ENTRIES` = 9) | same netlist | 47,572 at synthesis, from the same RTL at 909 ps | same netlist | synthesis |
+| utilization | 56% | 55.7% | 55.7% | 55.8% | 55.8% | own check |
+| die | at most 25,300 um2 | 125.1 x 202.0 um, 25,258 um2 | same | same outline, pins and macros | same | sign-off goal |
+| outline | 1.6:1, long side north-south | 1.615:1 | same | same | same | own check |
+| pin sides | west, north after the ECO, east, south | 264 west, 66 east, 143 south | 132 west, 132 north, 66 east, 143 south | as 1.0 GHz | as 1.0 GHz | own check |
+| routing layers | M1 to M7 | nothing above M7 | same | same | same | sign-off |
+| SLVT | at most 28% of cells | 6.3% | 6.4% | 12.6% | 12.6% | own check |
+| clock skew | 80 ps | 62.9 ps at SS, 42.6 ps at FF over all sinks | 63.2, 42.8 ps | 57.0, 40.4 ps | 57.0, 40.5 ps | own check |
+| static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | @@IR1@@ | @@IR2@@ | @@IR3@@ | @@IR4@@ | sign-off |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | same | same | sign-off |
+| coverage | 90% lines and branches | 100% and 100% | same RTL | same | same | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | same | same | sign-off |
+| scan | 16 chains, shift through each | 11,362 flops, each in its place in its chain | same chains | 11,362 flops | same chains | own check |
+| ECO changes | at most 3% of instances | not applicable | 180 of 61,549 (0.29%) | not applicable | 156 of 61,206 (0.25%) | own check, sign-off |
+| ECO clock tree | matches the base | not applicable | same cells, places and sinks; insertion within 2.5 ps at SS and 1.3 ps at FF; one leaf wire moved (open) | not applicable | same cells, places, sinks and wires; insertion within 1.2 ps at SS and 0.7 ps at FF | own check, sign-off frozen |
+| ECO equivalence | ECO netlist equal to the frozen RTL | not applicable | proved | not applicable | proved | equivalence, sign-off |
 
 ## Status
 
 Closed:
-- specification (`doc/spec.rst`), interface note (`doc/interface.rst`), design review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`);
+- specification (`doc/spec.rst`, with the 1.1 GHz grade's clocking and budgets), interface note
+  (`doc/interface.rst`), design review table (`doc/design_review.rst`) and integration notes
+  (`doc/integration.rst`, with both grades' budgets, insertion delays and views);
 - the reference model (`model/`), the RTL (`rtl/`, frozen at 406d9d4: [runs/rtl_freeze.rst](runs/rtl_freeze.rst))
-  and the self-checking testbench (`tb/`), passing on the RTL and on the netlists of both revisions;
-- constraints for the functional and shift modes, and revision B's functional constraints (`constraints/`);
-- the flow from synthesis to GDS (`flow/`) at the 56% outline, and revision B's ECO (`eco/`);
-- the full sign-off of both revisions and the project's own checks on each final layout: scan shift through
-  every chain with each flop's place checked against the stitching order, four-state reset simulations, SLVT
-  share, skew, routed utilization (at least 55.5%), outline and pin sides, and for revision B the clock tree
-  match and the changed-instance count, each shown to refuse a bad input;
-- hand-off views of both revisions (`make views`), with pin maps and scan order, a check of the Liberty
-  models against the block's own port timing and a check of the interface note's pin tables.
+  and the self-checking testbench (`tb/`), locked as released, passing on the RTL and on every netlist;
+- constraints for the functional and shift modes of both grades and revisions (`constraints/`);
+- the flow from synthesis to GDS (`flow/`) and revision B's ECO (`eco/`), one flow and one ECO script for both
+  grades, selected by `GRADE`;
+- the 1.1 GHz grade, closed in release 1.0's outline, pins and macro places by synthesis and repair at 909 ps
+  (SLVT on 12.6% of the cells) and by macro clock buffers of all three threshold voltages; the leaf nets of
+  the clock tree keep the default spacing (the specification's Speed grade section gives the cost);
+- hold buffers: the scan chains are stitched again by clock leaf once the tree stands, which took the base's
+  hold buffers from 4,688 to 2,260 (372.8 to 186.8 um2 of the cells) and the grade's to 1,290;
+- the Liberty models now time gates input by input as the sign-off timer does; against it they agree within
+  0.9 ps at SS and 0.5 ps at FF on release 1.0's base, where they were up to 14.2 ps pessimistic;
+- the project's own checks on all four final layouts: scan shift through every chain with each flop's place
+  checked against the final order, four-state reset simulations, SLVT share, skew, routed utilization
+  (55.5% to 58%), outline and pin sides, the equivalence of the base's final netlist, and for revision B the
+  clock tree match, the changed-instance count and the equivalence of its netlist, each check shown to refuse
+  a bad input; hand-off views of all four configurations (`make views`) with their checks.
 
 Open:
-- `make signoff` built both revisions from a clean checkout and ran every own check, but the recorded and
-  release sign-off runs were started by hand in that checkout, and the target has not run end to end since it
-  was changed to run the two sign-offs side by side;
+- release 1.0's revision B fails one part of our own ECO check: the router moved 0.3 um of one clock leaf's
+  M5 wire (`clknet_leaf_2__012572_`, at x = 60.06 um near the north edge) to M6 and M7, beside a new north
+  pin on the same track. The leaf's insertion delay moved by at most 2.5 ps at SS, the clock cells, places
+  and sinks are the base's, and sign-off's frozen clock tree passes. Keeping the M5 tracks under revision B's
+  north pins free of the base's wires near the edge would remove it; that changes the base layouts and was not
+  done in this release;
+- `make signoff` and `make signoff-1100` were not run end to end after this release's changes. The recorded
+  runs were started by hand in the working tree and the release runs in a clean checkout, with the own checks
+  and views run there by their own targets;
+- hold at TT on release 1.0's base is +2.9 ps (the flow repairs hold at SS and FF);
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid;
-- the VSS drop is 1.95%, close to the grid's 2% aim (the limit is 3%), and the macros lead the register
-  mean by up to 53 ps at SS against a plan of 45;
-- the Liberty models were compared with the layout flow's timer, not the sign-off timer (integration notes,
-  What is not checked);
-- the equivalence proof lets registers without a reset take any value after the reset.
+- @@IROPEN@@
+- the models of `scan_in[1]`, `[2]` and `[5]` to `[14]` differ from the sign-off timer by up to 8.9 ps when
+  the top drives them with a BUFx2, because their unbuffered nets are a lumped capacitance in Liberty
+  (integration notes);
+- the equivalence proof lets registers without a reset take any value after the reset. The netlist of the
+  first chain restitching, which had moved a buffer shared by `scan_out` and functional loads, was refused by
+  the equivalence job only because no proof was found in 530 s, not by a counterexample; the four-state reset
+  check found the fault.
 
 The block is one flat level, so no flat timing across levels applies.
 
@@ -84,16 +103,21 @@ The block is one flat level, so no flat timing across levels applies.
 
 The sign-off command `signoff` must be installed; it judges what the project builds, and only its
 SIGNOFF PASS counts as signed off. The tools that run each step, and their versions, are in
-[tools/README.rst](tools/README.rst).
+[tools/README.rst](tools/README.rst). `GRADE=1100` on any make command builds the 1.1 GHz grade instead of
+release 1.0's, in folders of its own (`build/acn_1100`, `build/acn_1100_revb`).
+
+Times were measured on one machine of 15 cores and 47 GiB. The sign-off's timing audits run on one thread each,
+so its runs take about as long with fewer jobs, and two of them side by side took 32 GB at the most.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (about 10 minutes) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (@@CITIME@@) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
-| `make signoff` | both revisions to GDS, the full sign-off run of each, side by side (about 80 minutes and 29 GB together), the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks (about 40 minutes) |
-| `make views` | for each revision: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn/views` and `build/acn_revb/views` |
+| `make signoff` | release 1.0's two configurations to GDS, the full sign-off run of each side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks; one full sign-off run took 60 to 80 minutes beside another, and the own checks and views about 40 more |
+| `make signoff-1100` | the same for the 1.1 GHz grade's two configurations |
+| `make views` | for both revisions of both grades: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn*/views` (about 5 minutes) |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
 
 `build/` holds every result and is not committed. The runs that decided something are recorded in
