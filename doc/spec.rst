@@ -307,8 +307,10 @@ counted at its scan twin's area.
      - 5.4 um tall, 62.5 um long, filled to 30% at most by placement
 
 Rounding both sides up would add half a point of core, so the height is rounded up to the row grid and the
-width down to the site grid. The routed core holds 56.4% after the hold repair of the last stage, and the
-utilization check holds it to at least 55.5%.
+width down to the site grid. The outline was sized with release 1.0's 4,688 hold buffers in the growth.
+Restitching the scan chains by clock leaf took 2,428 of them away, so the routed core now holds 55.7% at
+1.0 GHz and 55.8% at 1.1 GHz, which the utilization check holds to at least 55.5%. The outline stays, because
+the top's floorplan holds the slot for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +502,7 @@ need them. The tree builder then also picks SLVT clock buffers, so the insertion
 shorter than at 1.0 GHz and the tree's taps lie further apart in time. With the RVT macro clock buffers alone
 the macros came out from 19 ps ahead of their target to 38 ps behind it, and the skew over all sinks reached
 79.7 ps. Their buffers are therefore chosen from the RVT, LVT and SLVT versions of the three sizes, on taps up
-to 60 um away, which puts the macros 31 to 45 ps ahead of the register mean at SS. Every other setting of the
+to 60 um away, which puts the macros 30 to 45 ps ahead of the register mean at SS. Every other setting of the
 flow is the base's. Revision B at 1.1 GHz is the same ECO
 script on the grade's routed base.
 

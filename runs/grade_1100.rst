@@ -166,3 +166,40 @@ on 12.9% of the cells against release 1.0's 6.5%, so the macro lead, the placeme
 
 Revision B at 1.1 GHz is the same ECO script on G4's routed base: 157 instances new, resized or moved,
 0 removed, setup +25.2 ps and hold +8.3 ps at FF by the flow's extraction.
+
+Spacing of the clock leaf nets
+------------------------------
+
+Revision B's new routes run beside clock leaf wires and move their insertion delay by coupling. Release
+1.0's clock tree check allows 5 ps for that. In the grade the tree's double-spacing rule covers 20 of its 1,052
+nets, two of them leaf nets. We tried double spacing on every leaf net in a copy of run G4
+before global route, and made revision B on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - default spacing (G4)
+     - double spacing on the leaf nets
+   * - leaf nets, their routed wire
+     - 785, 27.5 mm
+     - 785, 28.2 mm
+   * - tracks taken by the spacing
+     - none
+     - one more along each leaf wire, about 28 mm, 6% of the routed signal wire, mostly on M3 and M4
+   * - setup at SS, extracted (flow, ps)
+     - +47.9 (before the restitching fix), +25.2
+     - +41.9 (before the restitching fix)
+   * - hold at FF, extracted (flow, ps)
+     - +8.8
+     - +9.4
+   * - router violations
+     - 0
+     - 0
+   * - revision B: largest change of insertion delay, SS / FF (ps)
+     - 1.7 / 0.9
+     - 1.3 / 0.7
+
+The rule bought 0.4 ps of insertion stability for 6% more track use and 6 ps of setup, so the leaf nets keep
+the default spacing and the ECO check's 5 ps tolerance stays as it is. On release 1.0's revision B the router
+moved one leaf wire beside a new north pin, which the spacing rule would not have prevented (README, Open).
