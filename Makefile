@@ -298,9 +298,9 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 # SIGN-OFF
 # Both revisions from a clean build to GDS, the sign-off command in full on each, then the project's own
 # checks on each final layout and on the hand-off views. The two sign-off runs go side by side with three
-# jobs each. On a machine of 15 cores and 47 GiB one full run took 60 to 80 minutes beside another, and the
-# two took 32 GB at the most. Most of a run is the timing audits, which run on one thread each, so more jobs
-# do not shorten it.
+# jobs each. On a machine of 15 cores and 47 GiB one full run took 60 to 90 minutes beside other runs, and
+# two side by side took 32 GB at the most. Most of a run is the timing audits, which run on one thread each,
+# so more jobs do not shorten it.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 3

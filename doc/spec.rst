@@ -395,8 +395,9 @@ the workload. For that current the grid has:
 * over each macro, five M5 straps of 0.6 um of its own, clear of the pin column in either orientation, each
   joined to the macro's M4 rails and to M6 with ten cuts.
 
-The routed design drops 1.69% on VDD and 1.75% on VSS. The worst places are the north end of bank 3, which
-is fed from one side only, and the queue macros.
+At 1.0 GHz the routed design drops 1.70% on VDD and 2.00% on VSS, and at 1.1 GHz, with 3.3 mW a macro, 1.82%
+and 2.16%. The worst places are the north end of bank 3, which is fed from one side only, and the queue
+macros.
 
 Timing budgets
 --------------

@@ -225,3 +225,13 @@ resized only to narrower cells and had passed.
      - 173
      - 186, 60 resized
      - 180, none to another size
+
+Release 1.1
+-----------
+
+``signoff run --release`` on both revisions B ran in a clean checkout of commit 8b01f3d, on layouts equal to
+those of the recorded runs:
+
+.. code-block:: text
+
+   @@REVBREL@@

@@ -203,3 +203,51 @@ before global route, and made revision B on it:
 The rule bought 0.4 ps of insertion stability for 6% more track use and 6 ps of setup, so the leaf nets keep
 the default spacing and the ECO check's 5 ps tolerance stays as it is. On release 1.0's revision B the router
 moved one leaf wire beside a new north pin, which the spacing rule would not have prevented (README, Open).
+
+Sign-off
+--------
+
+The recorded run of G4 (``--record``, in the working tree) failed two checks, both on the workload's period:
+
+.. code-block:: text
+
+   FAIL  power        3 of 4 items passed
+           fail period/core_clk: the workload test=workload runs core_clk at 1 ns, and the mode func signs it off at 0.909 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed
+
+The configurations now pass the bench ``+period_ns=0.909`` for the workload, and a run of the power and IR
+checks alone recorded the grade's power. Revision B's recorded run gave SIGNOFF PASS. The release runs were
+made in a clean checkout, on layouts equal to the recorded ones (their DEFs compared line for line).
+
+.. code-block:: text
+
+   SIGNOFF PASS acn_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 1.1 GHz base
+     - 1.1 GHz revision B
+   * - setup at SS (ps)
+     - +38.6
+     - +34.1
+   * - hold at SS / FF / TT (ps)
+     - +16.0 / +8.2 / +9.8
+     - +16.0 / +8.2 / +9.8
+   * - static IR drop, VDD / VSS
+     - 1.82% / 2.16%
+     - 1.83% / 2.16%
+   * - power in the workload
+     - 186.1 mW
+     - 186.2 mW
+   * - cell area, utilization
+     - 8,674.4 um2, 55.8%
+     - 8,674.4 um2, 55.8%
+   * - wire length, router violations
+     - 461.7 mm, 0
+     - 471.9 mm, 0
+   * - ECO changes (goal at most 1,836)
+     - not applicable
+     - 169

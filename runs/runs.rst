@@ -177,3 +177,23 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,888
      - Speed grade at 1.1 GHz
+   * - 1.1 GHz grade, revision B
+     - 0e1ecbe
+     - ECO, detailed route, GDS, sign-off in full with --record
+     - +34.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,888
+     - Speed grade at 1.1 GHz
+   * - release 1.1, base revisions of both grades with --release
+     - 151f1ae
+     - sign-off in full with the release bars
+     - +31.5 (1.0 GHz), +38.6 (1.1 GHz)
+     - 0
+     - +2.9 (1.0 GHz, TT), +8.2 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Speed grade at 1.1 GHz

@@ -8,6 +8,8 @@ to the ring writer. Control is AXI4-Lite. The block is one flat level, `acn`, in
 
 <img src="runs/acn_routed.png" alt="routed layout" width="180">
 
+The picture is release 1.0's base; [runs/acn_1100_routed.png](runs/acn_1100_routed.png) is the 1.1 GHz grade's.
+
 Release 1.0 (1.0 GHz) and the 1.1 GHz speed grade each have two configurations: the base revision, with the
 request ports on the west edge, and revision B, with ports 2 and 3 on the north edge, made by ECO on the
 routed base. @@RELEASE@@ Figures that rest on the macro's typical-only Liberty are estimates. The records are
@@ -21,8 +23,8 @@ on the same layouts.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | @@S1@@ | @@S2@@ | @@S3@@ | @@S4@@ | sign-off |
-| hold | SS and FF, 8 ps uncertainty | @@H1@@ | @@H2@@ | @@H3@@ | @@H4@@ | sign-off |
+| core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | +31.5 ps | +26.3 ps | +38.6 ps | +34.1 ps | sign-off |
+| hold | SS and FF, 8 ps uncertainty | +6.9 ps at SS, +4.4 ps at FF (+2.9 ps at TT) | +6.9, +4.4 ps (+2.9 ps at TT) | +16.0 ps at SS, +8.2 ps at FF | +16.0, +8.2 ps | sign-off |
 | cfg_clk | half of core_clk, related | crossings at one core_clk period | same | same | same | sign-off |
 | shift mode | 100 MHz | met | met | met | met | sign-off |
 | request inputs | 400 ps, 520 ps (revision B); 364 ps, 473 ps at 1.1 GHz | met | met | met | met | sign-off |
@@ -41,12 +43,12 @@ on the same layouts.
 | routing layers | M1 to M7 | nothing above M7 | same | same | same | sign-off |
 | SLVT | at most 28% of cells | 6.3% | 6.4% | 12.6% | 12.6% | own check |
 | clock skew | 80 ps | 62.9 ps at SS, 42.6 ps at FF over all sinks | 63.2, 42.8 ps | 57.0, 40.4 ps | 57.0, 40.5 ps | own check |
-| static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | @@IR1@@ | @@IR2@@ | @@IR3@@ | @@IR4@@ | sign-off |
+| static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | VDD 1.70%, VSS 2.00% (aim 2%) | @@IR2@@ | VDD 1.82%, VSS 2.16% (aim 2%) | VDD 1.83%, VSS 2.16% | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | same | same | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | same RTL | same | same | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | same | same | sign-off |
 | scan | 16 chains, shift through each | 11,362 flops, each in its place in its chain | same chains | 11,362 flops | same chains | own check |
-| ECO changes | at most 3% of instances | not applicable | 180 of 61,549 (0.29%) | not applicable | 156 of 61,206 (0.25%) | own check, sign-off |
+| ECO changes | at most 3% of instances | not applicable | 180 of 61,549 (0.29%); sign-off counts 192 against a goal of 1,846 | not applicable | 156 of 61,206 (0.25%); sign-off counts 169 against 1,836 | own check, sign-off |
 | ECO clock tree | matches the base | not applicable | same cells, places and sinks; insertion within 2.5 ps at SS and 1.3 ps at FF; one leaf wire moved (open) | not applicable | same cells, places, sinks and wires; insertion within 1.2 ps at SS and 0.7 ps at FF | own check, sign-off frozen |
 | ECO equivalence | ECO netlist equal to the frozen RTL | not applicable | proved | not applicable | proved | equivalence, sign-off |
 
@@ -72,7 +74,9 @@ Closed:
   checked against the final order, four-state reset simulations, SLVT share, skew, routed utilization
   (55.5% to 58%), outline and pin sides, the equivalence of the base's final netlist, and for revision B the
   clock tree match, the changed-instance count and the equivalence of its netlist, each check shown to refuse
-  a bad input; hand-off views of all four configurations (`make views`) with their checks.
+  a bad input (one part fails on release 1.0's revision B, below); hand-off views of all four configurations
+  (`make views`) with their checks;
+- run times, now given with the machine that they were measured on (below).
 
 Open:
 - release 1.0's revision B fails one part of our own ECO check: the router moved 0.3 um of one clock leaf's
@@ -88,7 +92,8 @@ Open:
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid;
-- @@IROPEN@@
+- the VSS drop is 2.00% at 1.0 GHz, at the grid's 2% aim, and 2.16% at 1.1 GHz, above it, at the clock buffer of
+  the queue macro `u_ntf_queue.u_queue1` (the limit is 3%); the integration notes give what is left to the top;
 - the models of `scan_in[1]`, `[2]` and `[5]` to `[14]` differ from the sign-off timer by up to 8.9 ps when
   the top drives them with a BUFx2, because their unbuffered nets are a lumped capacitance in Liberty
   (integration notes);
@@ -107,15 +112,15 @@ SIGNOFF PASS counts as signed off. The tools that run each step, and their versi
 release 1.0's, in folders of its own (`build/acn_1100`, `build/acn_1100_revb`).
 
 Times were measured on one machine of 15 cores and 47 GiB. The sign-off's timing audits run on one thread each,
-so its runs take about as long with fewer jobs, and two of them side by side took 32 GB at the most.
+so its runs take about as long with fewer jobs. Two full runs side by side, with other work, used up to 32 GB.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (@@CITIME@@) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (16 minutes, beside other runs) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
-| `make signoff` | release 1.0's two configurations to GDS, the full sign-off run of each side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks; one full sign-off run took 60 to 80 minutes beside another, and the own checks and views about 40 more |
+| `make signoff` | release 1.0's two configurations to GDS, the full sign-off run of each side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks; one full sign-off run took 60 to 90 minutes beside other runs, and the own checks and views of one grade about 40 more |
 | `make signoff-1100` | the same for the 1.1 GHz grade's two configurations |
 | `make views` | for both revisions of both grades: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn*/views` (about 5 minutes) |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
