@@ -57,12 +57,13 @@ All request and notification ports are on ``core_clk``. The AXI4-Lite port is on
      - 1
      - in
      -
-     - 1.0 GHz
+     - 1.0 GHz, or 1.1 GHz in the faster speed grade
    * - ``cfg_clk``
      - 1
      - in
      -
-     - 500 MHz, divided from core_clk by the top, rising edges aligned with every other core_clk edge
+     - half of core_clk (500 or 550 MHz), divided from core_clk by the top, rising edges aligned with every
+       other core_clk edge
    * - ``core_rst_n``
      - 1
      - in

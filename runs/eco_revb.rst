@@ -234,4 +234,13 @@ those of the recorded runs:
 
 .. code-block:: text
 
-   @@REVBREL@@
+   PASS  frozen       6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS acn_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS acn_1100_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Revision B at 1.0 GHz: setup +26.3 ps at SS, hold +6.9 ps at SS, +4.4 ps at FF and +2.9 ps at TT, static
+drop 1.70% on VDD and 2.00% on VSS, 192 changes by sign-off's count against 1,846. The lock shows as not
+applicable because the checkout lay outside the folder that holds it. Our own clock wire check fails on
+one leaf of the 1.0 GHz revision B (README, Open).

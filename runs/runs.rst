@@ -197,3 +197,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,867 and 13,888
      - Speed grade at 1.1 GHz
+   * - release 1.1, revisions B of both grades with --release
+     - 8b01f3d
+     - sign-off in full with the release bars
+     - +26.3 (1.0 GHz), +34.1 (1.1 GHz)
+     - 0
+     - +2.9 (1.0 GHz, TT), +8.2 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Revision B by ECO

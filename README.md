@@ -12,7 +12,14 @@ The picture is release 1.0's base; [runs/acn_1100_routed.png](runs/acn_1100_rout
 
 Release 1.0 (1.0 GHz) and the 1.1 GHz speed grade each have two configurations: the base revision, with the
 request ports on the west edge, and revision B, with ports 2 and 3 on the north edge, made by ECO on the
-routed base. @@RELEASE@@ Figures that rest on the macro's typical-only Liberty are estimates. The records are
+routed base. This is **release 1.1**: `signoff run --release` gave **SIGNOFF PASS** on all four configurations in a
+clean checkout, `acn` and `acn_1100` at commit 151f1ae and `acn_eco` and `acn_1100_eco` at commit 8b01f3d,
+which adds only the revision B rows of `runs/signoff.csv`, layout pictures and documents. The design,
+constraints, flow and sign-off configurations of both commits are those of this commit; later commits change
+documents and records only. The checkout lay outside the folder that holds the locked limits, so those runs
+show the lock as not applicable; `signoff lock` in the working tree gives LOCK PASS. The recorded runs were made
+in the working tree on layouts equal to the checkout's (their DEFs compared). One part of our own ECO check
+still fails on release 1.0's revision B (Open). Figures that rest on the macro's typical-only Liberty are estimates. The records are
 [runs/grade_1100.rst](runs/grade_1100.rst) for the grade, [runs/hold_buffers.rst](runs/hold_buffers.rst) for
 the change to the base that both grades share, and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
 
@@ -43,7 +50,7 @@ on the same layouts.
 | routing layers | M1 to M7 | nothing above M7 | same | same | same | sign-off |
 | SLVT | at most 28% of cells | 6.3% | 6.4% | 12.6% | 12.6% | own check |
 | clock skew | 80 ps | 62.9 ps at SS, 42.6 ps at FF over all sinks | 63.2, 42.8 ps | 57.0, 40.4 ps | 57.0, 40.5 ps | own check |
-| static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | VDD 1.70%, VSS 2.00% (aim 2%) | @@IR2@@ | VDD 1.82%, VSS 2.16% (aim 2%) | VDD 1.83%, VSS 2.16% | sign-off |
+| static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | VDD 1.70%, VSS 2.00% (aim 2%) | VDD 1.70%, VSS 2.00% | VDD 1.82%, VSS 2.16% (aim 2%) | VDD 1.83%, VSS 2.16% | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | same | same | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | same RTL | same | same | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | same | same | sign-off |
