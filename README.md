@@ -123,7 +123,7 @@ so its runs take about as long with fewer jobs. Two full runs side by side, with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (16 minutes, beside other runs) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (12 minutes alone, 16 beside other runs, on the machine above) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
