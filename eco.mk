@@ -1,7 +1,8 @@
 # REVISION B
 # The ECO script works on a copy of the routed base in a folder of its own, with the revision B constraints.
 # After a failed run, ECO_FROM=STEP (repair, route or final) starts it again at that step, from the database
-# that the step before it saved.
+# that the step before it saved. A restart can route differently from a whole run, which repeats exactly, so
+# a layout to sign off comes from a whole run.
 ECO_FROM := pins
 
 $(B)/final/acn.odb $(B)/final/acn.spef: $(B)/final/acn.def

@@ -341,7 +341,7 @@ if {[runs repair]} {
     # GLOBAL ROUTE
     # Every net on a new, resized or moved cell, and every net that a removed cell left, loses its wires and is
     # routed again. A cell that only took another threshold voltage in place keeps pins of the same shapes, so
-    # its nets keep their wires: with them routed again, the router also moved a clock leaf's wires nearby.
+    # its nets keep their wires.
     proc same_pins {old new} {
         if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
             return 0
@@ -397,10 +397,47 @@ if {[runs repair]} {
 }
 
 # DETAILED ROUTE
+# The router also rips up and moves wires beside its new routes, clock wires included, and neither fixed wires
+# nor dont_touch keep it from that. The clock nets are therefore held as special nets while the rest is routed:
+# each clock wire is detached from its net, its shapes stand as special wires, and both are swapped back after
+# routing. Signal nets stay free, since holding them too made the new port routes detour (21.7 ps of setup lost
+# on port 2's inputs at 1.1 GHz).
 if {[runs route]} {
     set start [clock seconds]
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    set held {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        }
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire
+    }
+    puts "eco: [expr {[llength $held] / 2}] nets held"
     detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1
+    foreach {net wire} $held {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
     set drc [open $reports/revb_route_drc.rpt]
     puts "eco: [regexp -all -line {^violation type:} [read $drc]] router violations"
     close $drc
