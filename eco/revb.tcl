@@ -430,6 +430,19 @@ if {[runs route]} {
         lappend held $net $wire
     }
     puts "eco: [expr {[llength $held] / 2}] nets held"
+
+    # Held clock wires no longer give way, and the new routes then ran on the next track beside them for tens of
+    # microns, which moved 266 sinks by up to 8.6 ps at SS. The nets to route keep one free track to every
+    # neighbour instead.
+    create_ndr -name eco_spacing -spacing *2
+    set spaced 0
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            assign_ndr -ndr eco_spacing -net [$net getName]
+            incr spaced
+        }
+    }
+    puts "eco: $spaced nets to route with double spacing"
     detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1
     foreach {net wire} $held {
         foreach special [$net getSWires] {
