@@ -173,9 +173,9 @@ ECO_CHECK_LIMIT := 3
 # A sink may move by 5 ps at either corner, under the 8 ps hold uncertainty. The clock wires themselves are
 # compared too, so the delay test only has to catch what the cells, places and wires do not. The revision's
 # new routes beside port 3's leaf clock wire moved 66 of its sinks by up to 2.6 ps at SS with every clock cell,
-# net and wire unchanged, while one leaf clock buffer a size smaller moved its sinks by 3.4 ps, and the base
-# extracted again from its DEF moved every sink by 4 to 6 ps. Both SPEF files must therefore come from the
-# same extraction flow.
+# net and wire unchanged, while one leaf clock buffer a size smaller moved its sinks by 3.4 ps, and new routes on
+# the track next to held clock wires moved 266 sinks by up to 8.6 ps. The base extracted again from its DEF
+# moved every sink by 4 to 6 ps, so both SPEF files must come from the same extraction flow.
 ECO_CHECK_TOLERANCE := 5
 ECO_CHECK_ENV = $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" THREADS=$(ECO_CHECK_THREADS)
 

@@ -437,7 +437,8 @@ database with its own sign-off configuration.
 The script works on a copy of the base's final database. It moves the pins by query from the revision B pin
 table and each moved port's buffer under its pin, and lets repair change only the cells between the moved
 ports and their first registers, with every other cell locked. The wires of each changed net are destroyed
-and routed again, and the rows are filled once more. An own check holds the clock tree to the base's (cells,
+and routed again at double spacing, while every clock wire is held where it is, and the rows are filled once
+more. An own check holds the clock tree to the base's (cells,
 masters, places, sinks and wires, and each sink's insertion within 5 ps at SS and FF) and counts the changed
 instances against 3% of the base's placed instances, fill and decap aside. The equivalence checker proves the
 ECO's netlist equal to the RTL.

@@ -400,8 +400,8 @@ if {[runs repair]} {
 # The router also rips up and moves wires beside its new routes, clock wires included, and neither fixed wires
 # nor dont_touch keep it from that. The clock nets are therefore held as special nets while the rest is routed:
 # each clock wire is detached from its net, its shapes stand as special wires, and both are swapped back after
-# routing. Signal nets stay free, since holding them too made the new port routes detour (21.7 ps of setup lost
-# on port 2's inputs at 1.1 GHz).
+# routing. Signal nets stay free, since holding them too made the new port routes detour round fixed wires
+# (port 2's inputs at 1.1 GHz fell from +34.1 to +12.4 ps of setup).
 if {[runs route]} {
     set start [clock seconds]
     set_routing_layers -signal $signal_layers -clock $clock_layers

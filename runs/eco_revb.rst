@@ -226,6 +226,107 @@ resized only to narrower cells and had passed.
      - 186, 60 resized
      - 180, none to another size
 
+Clock wires held while routing
+------------------------------
+
+Release 1.1 was first signed off with one part of the own ECO check failing on release 1.0's revision B:
+
+.. code-block:: text
+
+     wiring changed: clknet_leaf_2__012572_
+   FAIL  clock wires: 949 clock nets of the base, 0 missing, 0 added, 1 rerouted
+
+The router had moved 0.32 um of that leaf's M5 wire at x = 60.06 um, 2.3 um below the north edge, up to M6
+and M7 to make room for a new north route. Fixed wires and dont_touch nets do not stop the router from doing
+that. The route step now holds every clock net while it works: the clock wire is detached from its net, its
+shapes stand as special wires, which the router treats as fixed, and after detailed routing the special wires
+are removed and the wire is attached again. Each try below was judged by the clock wire comparison, the
+capacitance that the clock nets gained in the extraction, and setup at SS by the layout timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nothing held (commit 0e1ecbe)
+     - every routed net held (restart at route)
+     - clock nets held (commit 0cda3ee)
+     - clock nets held, routed nets at double spacing (commit c7a38af)
+   * - clock nets rerouted, 1.0 GHz
+     - 1
+     - 0
+     - 0
+     - 0
+   * - capacitance gained by the clock nets, largest and sum, 1.0 GHz (fF)
+     - 0.95, 10.9
+     - 2.30, 31.1
+     - 3.33, 34.2
+     - 0.65, 15.7
+   * - insertion delay change, SS / FF, 1.0 GHz (ps)
+     - 2.5 / 1.3
+     - not run
+     - 8.6 / 4.5, 266 sinks over 5 ps: FAIL
+     - 2.5 / 1.4
+   * - insertion delay change, SS / FF, 1.1 GHz (ps)
+     - 1.2 / 0.7
+     - not run
+     - not run
+     - 1.2 / 0.7
+   * - worst setup of port 2's inputs at SS, 1.1 GHz (ps)
+     - +34.1
+     - +12.4 (restart at route)
+     - +39.2 (restart at route)
+     - +31.2
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Holding every routed net kept all wires but the changed ones, and left port 2's inputs at +12.4 ps at 1.1 GHz,
+because the new routes had to go round fixed wires (the run was a restart at the route step, so part of the
+difference may be the restart's). Holding the clock nets alone left the signal nets free, but
+the new routes then ran on the track next to a held clock wire for tens of microns (one port net beside
+``clknet_leaf_1__012688_`` for 26 um on M5, where it had kept one free track while the clock net could still
+move). The own check refused that layout:
+
+.. code-block:: text
+
+   clock tree: largest insertion delay difference at SS 8.616 ps (u_port_3.entry1_q[16]$_DFF_P_/CLK)
+   clock tree: largest insertion delay difference at FF 4.470 ps (u_port_3.entry0_q[42]$_DFF_P_/CLK)
+   FAIL  clock tree: sinks late or early 266; base 947 cells, 949 nets, 11398 sinks, insertion delay within 5 ps at SS and FF
+
+The nets that the ECO routes (343 at 1.0 GHz, 312 at 1.1 GHz) now carry a double-spacing rule, so they keep a
+free track to every neighbour. Both grades' revisions B then pass the whole ECO check:
+
+.. code-block:: text
+
+   pass  clock tree: 947 cells, 949 nets, 11398 sinks, insertion delay within 5 ps at SS and FF
+   pass  eco changes: 0 added, 0 removed, 60 resized, 132 moved, 180 instances changed, 0.29% of the basis (limit 3%)
+   pass  clock wires: 949 clock nets of the base, 0 missing, 0 added, 0 rerouted
+   pass  clock tree: 1050 cells, 1052 nets, 11398 sinks, insertion delay within 5 ps at SS and FF
+   pass  eco changes: 0 added, 0 removed, 37 resized, 132 moved, 156 instances changed, 0.25% of the basis (limit 3%)
+   pass  clock wires: 1052 clock nets of the base, 0 missing, 0 added, 0 rerouted
+
+Sign-off recorded these layouts (``--record --only placement,routing,power,slack,frozen,goals``, in the
+working tree, commit c7a38af):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 298 s
+   PASS  routing      6 of 6 items passed, 1507 s
+   PASS  slack        36 of 36 items passed, 1599 s
+   figures: ... setup_slack_ns=0.027403 hold_slack_ns=0.00292 eco_cells_changed=192
+   figures: ... setup_slack_ns=0.035039 hold_slack_ns=0.008149 eco_cells_changed=169
+
+Setup at SS is +27.4 ps at 1.0 GHz (+26.3 before) and +35.0 ps at 1.1 GHz (+34.1 before). Hold is +6.9 ps at
+SS, +4.4 ps at FF and +2.9 ps at TT at 1.0 GHz, and +16.0 and +8.1 ps at 1.1 GHz, as before. That run left
+the bench out, so its goals on the bench figures had nothing to read and failed; the full runs below judge them.
+
+The cells, their places and the changed-instance counts are those of the run before, since only routing changed.
+A restart of the ECO at its route step routed differently from a whole run (port 2's inputs at 1.1 GHz at
++18.6 ps after one restart, +31.2 ps in the whole run), and whole runs repeat exactly, so every figure here and
+in sign-off comes from a whole run.
+
 Release 1.1
 -----------
 

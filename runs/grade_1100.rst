@@ -202,7 +202,9 @@ before global route, and made revision B on it:
 
 The rule bought 0.4 ps of insertion stability for 6% more track use and 6 ps of setup, so the leaf nets keep
 the default spacing and the ECO check's 5 ps tolerance stays as it is. On release 1.0's revision B the router
-moved one leaf wire beside a new north pin, which the spacing rule would not have prevented (README, Open).
+moved one leaf wire beside a new north pin, which the spacing rule would not have prevented. The ECO now holds
+the clock wires while it routes, and routes its own nets at double spacing (Revision B by ECO, section Clock
+wires held while routing).
 
 Sign-off
 --------

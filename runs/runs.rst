@@ -207,3 +207,34 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,867 and 13,888
      - Revision B by ECO
+   * - revision B, every routed net held while routing (restart at the route step)
+     - before 0cda3ee
+     - ECO, detailed route; not checked further
+     - +22.0 (flow, 1.0 GHz), +12.4 (flow, 1.1 GHz)
+     - 0
+     - +4.4 (flow, FF, 1.0 GHz)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Revision B by ECO
+   * - revision B, clock nets held while routing
+     - 0cda3ee
+     - ECO, detailed route, GDS; own clock tree check failed at 1.0 GHz (266 sinks up to 8.6 ps later)
+     - +23.8 (flow, 1.0 GHz), +25.2 (flow, 1.1 GHz)
+     - 0
+     - +4.4 (flow, FF, 1.0 GHz), +8.3 (flow, FF, 1.1 GHz)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Revision B by ECO
+   * - revision B, clock nets held, routed nets at double spacing
+     - c7a38af
+     - ECO, detailed route, GDS, own ECO check passed on both grades; sign-off's placement, routing, power,
+       slack, frozen and goals recorded
+     - +27.4 (1.0 GHz), +35.0 (1.1 GHz)
+     - 0
+     - +2.9 (1.0 GHz, TT), +8.1 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Revision B by ECO

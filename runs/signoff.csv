@@ -38,13 +38,13 @@ acn_1100_eco,die_area_um2,25257.9
 acn_1100_eco,eco_cells_changed,169
 acn_1100_eco,excepted_endpoints,0
 acn_1100_eco,exceptions,2
-acn_1100_eco,hold_slack_ns,0.008152
+acn_1100_eco,hold_slack_ns,0.008149
 acn_1100_eco,period_ns,0.909
-acn_1100_eco,power_mw,186.165
-acn_1100_eco,setup_slack_ns,0.034131
+acn_1100_eco,power_mw,186.157
+acn_1100_eco,setup_slack_ns,0.035039
 acn_1100_eco,synth_cells,47689
 acn_1100_eco,timed_endpoints,48694
-acn_1100_eco,wire_length_um,471911
+acn_1100_eco,wire_length_um,472485
 acn_eco,bench_latency_cycles,9
 acn_eco,bench_notifications_per_cycle,1
 acn_eco,bench_updates_per_cycle,4
@@ -56,8 +56,8 @@ acn_eco,excepted_endpoints,0
 acn_eco,exceptions,2
 acn_eco,hold_slack_ns,0.00292
 acn_eco,period_ns,1
-acn_eco,power_mw,168.983
-acn_eco,setup_slack_ns,0.026268
+acn_eco,power_mw,168.977
+acn_eco,setup_slack_ns,0.027403
 acn_eco,synth_cells,47528
 acn_eco,timed_endpoints,48694
-acn_eco,wire_length_um,468412
+acn_eco,wire_length_um,469029
