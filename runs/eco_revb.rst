@@ -343,5 +343,37 @@ those of the recorded runs:
 
 Revision B at 1.0 GHz: setup +26.3 ps at SS, hold +6.9 ps at SS, +4.4 ps at FF and +2.9 ps at TT, static
 drop 1.70% on VDD and 2.00% on VSS, 192 changes by sign-off's count against 1,846. The lock shows as not
-applicable because the checkout lay outside the folder that holds it. Our own clock wire check fails on
-one leaf of the 1.0 GHz revision B (README, Open).
+applicable because the checkout lay outside the folder that holds it. Our own clock wire check failed on
+one leaf of the 1.0 GHz revision B, which led to the held clock wires above.
+
+After that change all four configurations were signed off again with ``--release`` in a clean checkout of
+commit c832f12 inside the project's folder, so that the lock was compared. ``make signoff`` and
+``make signoff-1100`` ran side by side there; with four full runs at once the machine ran out of memory and
+the system ended one router rule check of the 1.1 GHz revision B (``openroad exited with -9``). That run was
+repeated alone in the same checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS acn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 375 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ERROR routing      5 of 6 items passed, 2574 s
+           error rules: openroad exited with -9: ...
+   SIGNOFF FAIL acn_1100_eco (not signed off): 29 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults
+
+   (repeated alone)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 351 s
+   PASS  routing      6 of 6 items passed, 1850 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acn_1100_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B at 1.0 GHz: setup +27.4 ps at SS, hold +6.9 ps at SS, +4.4 ps at FF and +2.9 ps at TT, static
+drop 1.70% on VDD and 2.00% on VSS, 192 changes by sign-off's count against 1,846, 0 router violations.
+Revision B at 1.1 GHz: setup +35.0 ps at SS, hold +16.0 ps at SS, +8.1 ps at FF and +9.8 ps at TT, static drop
+1.83% on VDD and 2.16% on VSS, 169 changes by sign-off's count against 1,836, 0 router violations. Both bases
+gave the figures of their recorded runs again. Every own check passed in that checkout on all four layouts,
+the ECO check with every clock wire unchanged.

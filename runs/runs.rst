@@ -238,3 +238,14 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,867 and 13,888
      - Revision B by ECO
+   * - release 1.1 again, all four configurations with --release, lock compared
+     - c832f12
+     - layouts from an empty build folder, ``make signoff`` and ``make signoff-1100``, sign-off in full with the
+       release bars (the 1.1 GHz revision B repeated alone after running out of memory)
+     - +31.5 and +27.4 (1.0 GHz), +38.6 and +35.0 (1.1 GHz)
+     - 0
+     - +2.9 (1.0 GHz, TT), +8.1 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,867 and 13,888
+     - Revision B by ECO

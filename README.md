@@ -13,13 +13,14 @@ The picture is release 1.0's base; [runs/acn_1100_routed.png](runs/acn_1100_rout
 Release 1.0 (1.0 GHz) and the 1.1 GHz speed grade each have two configurations: the base revision, with the
 request ports on the west edge, and revision B, with ports 2 and 3 on the north edge, made by ECO on the
 routed base. This is **release 1.1**: `signoff run --release` gave **SIGNOFF PASS** on all four configurations in a
-clean checkout, `acn` and `acn_1100` at commit 151f1ae and `acn_eco` and `acn_1100_eco` at commit 8b01f3d,
-which adds only the revision B rows of `runs/signoff.csv`, layout pictures and documents. The design,
-constraints, flow and sign-off configurations of both commits are those of this commit; later commits change
-documents and records only. The checkout lay outside the folder that holds the locked limits, so those runs
-show the lock as not applicable; `signoff lock` in the working tree gives LOCK PASS. The recorded runs were made
-in the working tree on layouts equal to the checkout's (their DEFs compared). One part of our own ECO check
-still fails on release 1.0's revision B (Open). Figures that rest on the macro's typical-only Liberty are estimates. The records are
+clean checkout of commit c832f12, with the lock compared (LOCK PASS). There the layouts of both grades were
+built from an empty build folder (`make revb`, then `make revb GRADE=1100`), and `make signoff` then ran to its
+end: the base's GDS, both sign-off runs, every own check and the views. `make signoff-1100` ran beside it, and its own checks and views passed, but its revision B sign-off run stopped
+when the system ended one of the router's rule checks for want of memory (four full runs side by side); that
+run was repeated alone in the same checkout, on the same layouts, and passed. The design, constraints, flow and
+sign-off configurations of that commit are those of this commit; later commits change documents and records
+only. Revision B's figures were recorded in the working tree on layouts equal to the checkout's (their DEFs
+compared). Figures that rest on the macro's typical-only Liberty are estimates. The records are
 [runs/grade_1100.rst](runs/grade_1100.rst) for the grade, [runs/hold_buffers.rst](runs/hold_buffers.rst) for
 the change to the base that both grades share, and [runs/eco_revb.rst](runs/eco_revb.rst) for revision B.
 
@@ -30,8 +31,8 @@ on the same layouts.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | +31.5 ps | +26.3 ps | +38.6 ps | +34.1 ps | sign-off |
-| hold | SS and FF, 8 ps uncertainty | +6.9 ps at SS, +4.4 ps at FF (+2.9 ps at TT) | +6.9, +4.4 ps (+2.9 ps at TT) | +16.0 ps at SS, +8.2 ps at FF | +16.0, +8.2 ps | sign-off |
+| core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | +31.5 ps | +27.4 ps | +38.6 ps | +35.0 ps | sign-off |
+| hold | SS and FF, 8 ps uncertainty | +6.9 ps at SS, +4.4 ps at FF (+2.9 ps at TT) | +6.9, +4.4 ps (+2.9 ps at TT) | +16.0 ps at SS, +8.2 ps at FF | +16.0, +8.1 ps | sign-off |
 | cfg_clk | half of core_clk, related | crossings at one core_clk period | same | same | same | sign-off |
 | shift mode | 100 MHz | met | met | met | met | sign-off |
 | request inputs | 400 ps, 520 ps (revision B); 364 ps, 473 ps at 1.1 GHz | met | met | met | met | sign-off |
@@ -49,14 +50,14 @@ on the same layouts.
 | pin sides | west, north after the ECO, east, south | 264 west, 66 east, 143 south | 132 west, 132 north, 66 east, 143 south | as 1.0 GHz | as 1.0 GHz | own check |
 | routing layers | M1 to M7 | nothing above M7 | same | same | same | sign-off |
 | SLVT | at most 28% of cells | 6.3% | 6.4% | 12.6% | 12.6% | own check |
-| clock skew | 80 ps | 62.9 ps at SS, 42.6 ps at FF over all sinks | 63.2, 42.8 ps | 57.0, 40.4 ps | 57.0, 40.5 ps | own check |
+| clock skew | 80 ps | 62.9 ps at SS, 42.6 ps at FF over all sinks | 63.0, 42.7 ps | 57.0, 40.4 ps | 57.0, 40.5 ps | own check |
 | static IR drop | 3% per rail, 3 mW per macro (3.3 mW at 1.1 GHz) | VDD 1.70%, VSS 2.00% (aim 2%) | VDD 1.70%, VSS 2.00% | VDD 1.82%, VSS 2.16% (aim 2%) | VDD 1.83%, VSS 2.16% | sign-off |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | same | same | same | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | same RTL | same | same | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | same RTL | same | same | sign-off |
 | scan | 16 chains, shift through each | 11,362 flops, each in its place in its chain | same chains | 11,362 flops | same chains | own check |
 | ECO changes | at most 3% of instances | not applicable | 180 of 61,549 (0.29%); sign-off counts 192 against a goal of 1,846 | not applicable | 156 of 61,206 (0.25%); sign-off counts 169 against 1,836 | own check, sign-off |
-| ECO clock tree | matches the base | not applicable | same cells, places and sinks; insertion within 2.5 ps at SS and 1.3 ps at FF; one leaf wire moved (open) | not applicable | same cells, places, sinks and wires; insertion within 1.2 ps at SS and 0.7 ps at FF | own check, sign-off frozen |
+| ECO clock tree | matches the base | not applicable | same cells, places, sinks and wires; insertion within 2.5 ps at SS and 1.4 ps at FF | not applicable | same cells, places, sinks and wires; insertion within 1.2 ps at SS and 0.7 ps at FF | own check, sign-off frozen |
 | ECO equivalence | ECO netlist equal to the frozen RTL | not applicable | proved | not applicable | proved | equivalence, sign-off |
 
 ## Status
@@ -81,20 +82,13 @@ Closed:
   checked against the final order, four-state reset simulations, SLVT share, skew, routed utilization
   (55.5% to 58%), outline and pin sides, the equivalence of the base's final netlist, and for revision B the
   clock tree match, the changed-instance count and the equivalence of its netlist, each check shown to refuse
-  a bad input (one part fails on release 1.0's revision B, below); hand-off views of all four configurations
-  (`make views`) with their checks;
+  a bad input; hand-off views of all four configurations (`make views`) with their checks;
+- revision B keeps every clock wire of its base: the ECO holds the clock nets as special nets while it routes,
+  and routes its own nets at double spacing, so that they keep a free track beside the held clock wires
+  ([runs/eco_revb.rst](runs/eco_revb.rst), three tries with their figures);
 - run times, now given with the machine that they were measured on (below).
 
 Open:
-- release 1.0's revision B fails one part of our own ECO check: the router moved 0.3 um of one clock leaf's
-  M5 wire (`clknet_leaf_2__012572_`, at x = 60.06 um near the north edge) to M6 and M7, beside a new north
-  pin on the same track. The leaf's insertion delay moved by at most 2.5 ps at SS, the clock cells, places
-  and sinks are the base's, and sign-off's frozen clock tree passes. Keeping the M5 tracks under revision B's
-  north pins free of the base's wires near the edge would remove it; that changes the base layouts and was not
-  done in this release;
-- `make signoff` and `make signoff-1100` were not run end to end after this release's changes. The recorded
-  runs were started by hand in the working tree and the release runs in a clean checkout, with the own checks
-  and views run there by their own targets;
 - hold at TT on release 1.0's base is +2.9 ps (the flow repairs hold at SS and FF);
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
@@ -120,6 +114,9 @@ release 1.0's, in folders of its own (`build/acn_1100`, `build/acn_1100_revb`).
 
 Times were measured on one machine of 15 cores and 47 GiB. The sign-off's timing audits run on one thread each,
 so its runs take about as long with fewer jobs. Two full runs side by side, with other work, used up to 32 GB.
+`make signoff` and `make signoff-1100` started together run four full runs side by side, and on that machine
+the system stopped one of the router's rule checks when memory ran out, so run the two targets one after the
+other.
 
 | command | what it does |
 |---|---|
@@ -127,7 +124,7 @@ so its runs take about as long with fewer jobs. Two full runs side by side, with
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
-| `make signoff` | release 1.0's two configurations to GDS, the full sign-off run of each side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks; one full sign-off run took 60 to 90 minutes beside other runs, and the own checks and views of one grade about 40 more |
+| `make signoff` | release 1.0's two configurations to GDS, the full sign-off run of each side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence, then the views and their checks; one full sign-off run took 60 to 90 minutes beside other runs and up to 160 with four runs side by side, and the own checks and views of one grade about 40 more |
 | `make signoff-1100` | the same for the 1.1 GHz grade's two configurations |
 | `make views` | for both revisions of both grades: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn*/views` (about 5 minutes) |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
