@@ -120,7 +120,7 @@ other.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (12 minutes alone, 16 beside other runs, on the machine above) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), then for each grade synthesis, floorplan, placement, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (12 minutes alone, 16 to 20 beside other runs, on the machine above) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
