@@ -119,7 +119,7 @@ $(B)/floorplan.sum: $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) F
 $(B)/1_floorplan.odb: $(B)/floorplan.sum
 	$(call run_stage,flow/floorplan.tcl,$(B)/logs/1_floorplan.log)
 
-$(B)/place.sum: $(B)/1_floorplan.odb flow/place.tcl flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+$(B)/place.sum: $(B)/1_floorplan.odb flow/place.tcl flow/spares.tcl flow/check_macros.tcl flow/check_supply.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
 	$(call sum,$(LAYOUT_ENV))
 $(B)/2_place.odb: $(B)/place.sum
 	$(call run_stage,flow/place.tcl,$(B)/logs/2_place.log)

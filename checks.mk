@@ -154,10 +154,26 @@ check-outline-bad: scripts/turn_outline.py
 	$(call refused,$(call outline_check,$(CHECKS_DIR)/bad/turned.def,$(CHECKS_DIR)/bad/turned.check.log),\
 	    $(CHECKS_DIR)/bad/turned.log,FAIL +(outline|pins))
 
+# SPARE CELLS
+# Every spare keeps the type and place that the placement stage planned. In a base and in revision B every
+# spare is also still unused; a metal change clears SPARES_UNUSED.
+SPARE_PLAN ?= $(B)/spares.txt
+SPARES_UNUSED ?= --unused
+
+.PHONY: check-spares check-spares-bad
+check-spares: scripts/check_spares.py
+	@python3 scripts/check_spares.py $(SPARE_PLAN) $(OWN_DEF) $(SPARES_UNUSED)
+
+check-spares-bad: scripts/check_spares.py scripts/eco_fault.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@python3 scripts/eco_fault.py change-spares $(OWN_DEF) $(CHECKS_DIR)/bad/spares.def
+	$(call refused,python3 scripts/check_spares.py $(SPARE_PLAN) $(CHECKS_DIR)/bad/spares.def,\
+	    $(CHECKS_DIR)/bad/spares.log,FAIL +spares: 2 faults)
+
 # ALL
 .PHONY: own-checks own-checks-bad
-own-checks: check-scan check-reset-x check-slvt check-util check-outline
-own-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-util-bad check-outline-bad
+own-checks: check-scan check-reset-x check-slvt check-util check-outline check-spares
+own-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-util-bad check-outline-bad check-spares-bad
 
 # ECO CLOCK TREE AND CHANGE COUNT
 # Revision B against the routed base. Each layout is read with its own SPEF at SS and FF into a snapshot of

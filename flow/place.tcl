@@ -9,6 +9,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SPARE CELLS
+source flow/spares.tcl
+write_spares $::env(STAGE_DIR)/spares.txt
 global_connect
 
 # CHECKS

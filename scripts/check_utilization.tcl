@@ -12,11 +12,14 @@ set utilization_ceiling 0.58            ;# two points above it, where routing st
 
 # AREAS
 # Fill and decap cells do not count, as sign-off counts cells, taps and macros.
-set areas [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
+# Spare cells count in the utilization, and apart from the function's cells in the figures.
+set areas [dict create cells 0.0 spares 0.0 taps 0.0 macros 0.0 fill 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        dict set areas spares [expr {[dict get $areas spares] + $size}]
+    } elseif {[$master isBlock]} {
         dict set areas macros [expr {[dict get $areas macros] + $size}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         dict set areas taps [expr {[dict get $areas taps] + $size}]
@@ -36,10 +39,10 @@ if {$core_width * $core_height <= 0} {
 
 # VERDICT
 dict with areas {}
-set utilization [expr {($cells + $taps + $macros) / ($core_width * $core_height)}]
-set detail [format "%.1f%% (target %.0f%%, at least %.1f%%, at most %.0f%%), cells %.1f um2, taps %.1f um2, macros %.1f um2" \
+set utilization [expr {($cells + $spares + $taps + $macros) / ($core_width * $core_height)}]
+set detail [format "%.1f%% (target %.0f%%, at least %.1f%%, at most %.0f%%), cells %.1f um2, spares %.1f um2, taps %.1f um2, macros %.1f um2" \
     [expr {100 * $utilization}] [expr {100 * $layout_utilization}] [expr {100 * $utilization_floor}] \
-    [expr {100 * $utilization_ceiling}] $cells $taps $macros]
+    [expr {100 * $utilization_ceiling}] $cells $spares $taps $macros]
 append detail [format " over a core of %.1f x %.1f um, fill %.1f um2 left out" $core_width $core_height $fill]
 if {$utilization < $utilization_floor || $utilization > $utilization_ceiling} {
     puts "FAIL  utilization: $detail"

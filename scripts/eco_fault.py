@@ -71,8 +71,26 @@ def move_clock_wire(lines, clock):
     sys.exit("no routed leaf clock net")
 
 
+def change_spares(lines):
+    """Moves the first spare gate one site east and gives the first spare flop the next drive."""
+    first, last = section(lines, "COMPONENTS")
+    done = []
+    for index in range(first, last):
+        match = COMPONENT.match(lines[index])
+        if not match or not match[2].startswith("spare_"):
+            continue
+        if not done and match[3].startswith("NAND2"):
+            lines[index] = f"{match[1]}{int(match[5]) + 54} {match[6]}{match[7]}"
+            done.append(f"{match[2]} moved one site east")
+        elif len(done) == 1 and match[3].startswith("SDFHx1"):
+            lines[index] = lines[index].replace(" SDFHx1_", " SDFHx2_", 1)
+            done.append(f"{match[2]} resized to SDFHx2")
+            return ", ".join(done)
+    sys.exit("no spare NAND2 followed by a spare flop")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["resize-clock", "move-cells", "move-clock-wire"])
+parser.add_argument("fault", choices=["resize-clock", "move-cells", "move-clock-wire", "change-spares"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--clock", default="core_clk")
@@ -84,6 +102,8 @@ if arguments.fault == "resize-clock":
     done = resize_clock_root(lines, arguments.clock)
 elif arguments.fault == "move-clock-wire":
     done = move_clock_wire(lines, arguments.clock)
+elif arguments.fault == "change-spares":
+    done = change_spares(lines)
 else:
     done = move_cells(lines, arguments.percent)
 open(arguments.target, "w").write("\n".join(lines))
