@@ -18,7 +18,7 @@ ECO_STAGES := $(ECO)/eco.sum $(ECO)/final/acn.def
 $(ECO_STAGES): private FUNC_SDC = $(FUNC_REVB_SDC)
 $(ECO_STAGES): private LAYOUT_ENV += FF_LIBS="$(FF_LIBS)" CLOCK_HOOK=$(CLOCK_HOOK) STAGE_DIR=$(ECO)
 $(ECO)/final/acn.def: private LAYOUT_ENV += ECO_FROM=$(ECO_FROM)
-ECO_SCRIPTS := eco/revb.tcl flow/pins_revb.tcl flow/pins.tcl flow/pin_table.tcl $(filter-out $(FUNC_SDC),$(FLOW_ROUTE))
+ECO_SCRIPTS := eco/revb.tcl eco/held_wires.tcl flow/pins_revb.tcl flow/pins.tcl flow/pin_table.tcl $(filter-out $(FUNC_SDC),$(FLOW_ROUTE))
 
 $(ECO)/eco.sum: $(ECO)/base/acn.odb $(ECO)/base/acn.spef $(ECO_SCRIPTS) $(FUNC_REVB_SDC) FORCE
 	$(call sum,$(LAYOUT_ENV))

@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source flow/clock_arrival.tcl
 source flow/stage_report.tcl
+source eco/held_wires.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -405,30 +406,13 @@ if {[runs repair]} {
 if {[runs route]} {
     set start [clock seconds]
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set held {}
-    set shape [odb::dbShape]
-    set shapes [odb::dbWireShapeItr]
+    set clock_nets {}
     foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
-        set special [odb::dbSWire_create $net ROUTED]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {![$shape isVia]} {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set box [$via getBBox]
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        if {[$net getWire] ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
         }
-        $wire detach
-        $net setSpecial
-        lappend held $net $wire
     }
+    set held [hold_wires $clock_nets]
     puts "eco: [expr {[llength $held] / 2}] nets held"
 
     # Held clock wires no longer give way, and the new routes then ran on the next track beside them for tens of
@@ -444,13 +428,7 @@ if {[runs route]} {
     }
     puts "eco: $spaced nets to route with double spacing"
     detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1
-    foreach {net wire} $held {
-        foreach special [$net getSWires] {
-            odb::dbSWire_destroy $special
-        }
-        $net clearSpecial
-        $wire attach $net
-    }
+    release_wires $held
     set drc [open $reports/revb_route_drc.rpt]
     puts "eco: [regexp -all -line {^violation type:} [read $drc]] router violations"
     close $drc
