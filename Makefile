@@ -202,8 +202,16 @@ ci: ci-function ci-flow check-floorplan-bad ci-1100
 ci-1100:
 	$(MAKE) GRADE=1100 ci-flow
 
-ci-function:
-	signoff run signoff/acn.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT)
+# The patched RTL of the per-port disables is judged beside the frozen RTL.
+ci-function: build/port_disable/patched
+	@mkdir -p build/signoff
+	@status=0; \
+	    signoff run signoff/acn.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT) & base=$$!; \
+	    signoff run signoff/acn_metal.toml --only design,bench,coverage,mutants -j 6 --out $(SIGNOFF_CI_OUT)-metal \
+	        > build/signoff/ci-function-metal.log 2>&1 || status=1; \
+	    wait $$base || status=1; \
+	    cat build/signoff/ci-function-metal.log; \
+	    exit $$status
 
 ci-flow: stitch equiv early check-floorplan
 
@@ -296,11 +304,11 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 	fi
 
 # SIGN-OFF
-# Both revisions from a clean build to GDS, the sign-off command in full on each, then the project's own
-# checks on each final layout and on the hand-off views. The two sign-off runs go side by side with three
-# jobs each. On a machine of 15 cores and 47 GiB one full run took 60 to 90 minutes beside other runs, and
-# two side by side took 32 GB at the most. Most of a run is the timing audits, which run on one thread each,
-# so more jobs do not shorten it.
+# Both revisions and their metal changes from a clean build to GDS, the sign-off command in full on each,
+# then the project's own checks on each final layout and on the hand-off views. The sign-off runs go two
+# side by side with three jobs each. On a machine of 15 cores and 47 GiB one full run took 60 to 90 minutes
+# beside other runs, and two side by side took 32 GB at the most. Most of a run is the timing audits, which
+# run on one thread each, so more jobs do not shorten it.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 3
@@ -310,11 +318,15 @@ SIGNOFF_JOBS := 3
 SIGNOFF_ARGS :=
 
 signoff: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(ECO)/final/acn.gds \
-    signoff/$(CONFIG)_eco.sources.toml runs/$(CONFIG)_revb_routed.png
+    signoff/$(CONFIG)_eco.sources.toml runs/$(CONFIG)_revb_routed.png $(B)_metal/final/acn.gds \
+    signoff/$(CONFIG)_metal.sources.toml $(ECO)_metal/final/acn.gds signoff/$(CONFIG)_eco_metal.sources.toml \
+    runs/$(notdir $(B))_metal_routed.png runs/$(notdir $(ECO))_metal_routed.png $(PD_SYNTH_DIR)/acn.v
 	@status=0; \
 	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-revb || status=1; \
+	    $(MAKE) -j 2 --output-sync=target signoff-$(CONFIG)-metal signoff-$(CONFIG)_eco-metal || status=1; \
 	    $(MAKE) own-checks own-checks-bad equiv-final || status=1; \
 	    $(MAKE) own-checks-revb own-checks-revb-bad || status=1; \
+	    $(MAKE) own-checks-$(CONFIG)-metal own-checks-$(CONFIG)_eco-metal || status=1; \
 	    $(MAKE) views-grade check-views check-views-bad || status=1; \
 	    exit $$status
 

@@ -73,3 +73,107 @@ equiv-revb: $(ECO_EQUIV_PASS)
 signoff-revb: $(ECO)/final/acn.gds signoff/$(CONFIG)_eco.sources.toml
 	signoff run signoff/$(CONFIG)_eco.toml -D base=$(B) -D eco=$(ECO) -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_eco \
 	    $(SIGNOFF_ARGS)
+
+# PER-PORT DISABLES
+# The change of release 1.2 is a patch to copies of the frozen RTL, model and testbench. Both grades and both
+# revisions take the same patched sources.
+PD_DIR := build/port_disable
+PD_PATCHES := eco/port_disable_rtl.patch eco/port_disable_bench.patch
+PD_SOURCES := $(RTL_FILES) model/acn_model.sv tb/acn_tb.sv
+
+$(PD_DIR)/sources.sum: $(PD_SOURCES) $(PD_PATCHES) FORCE
+	$(call sum,patch -p1)
+$(PD_DIR)/patched: $(PD_DIR)/sources.sum
+	@rm -rf $(PD_DIR)/rtl $(PD_DIR)/model $(PD_DIR)/tb
+	@mkdir -p $(PD_DIR)/rtl $(PD_DIR)/model $(PD_DIR)/tb
+	@cp $(RTL_FILES) $(PD_DIR)/rtl/
+	@cp model/acn_model.sv $(PD_DIR)/model/
+	@cp tb/acn_tb.sv $(PD_DIR)/tb/
+	@for patch in $(PD_PATCHES); do \
+	    patch -p1 -s -d $(PD_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@find $(PD_DIR) -name '*.orig' -delete
+	@touch $@
+
+.PHONY: port-disable-sources
+port-disable-sources: $(PD_DIR)/patched
+
+# METAL-ONLY ECO
+# The per-port disables are made from spare cells and wires on the routed database of a base or of revision
+# B, each in a folder of its own.
+METAL_SCRIPTS := eco/port_disable.tcl eco/held_wires.tcl $(filter-out $(FUNC_SDC),$(FLOW_ROUTE))
+
+# $(call metal_eco,START_FOLDER,SDC)
+define metal_eco
+$(1)_metal/metal.sum: $(1)/final/acn.odb $(1)/final/acn.def $(METAL_SCRIPTS) $(2) FORCE
+	$$(call sum,$$(LAYOUT_ENV))
+$(1)_metal/final/acn.def: $(1)_metal/metal.sum
+	$$(call run_stage,eco/port_disable.tcl,$(1)_metal/logs/metal.log)
+	@grep -E "^eco: " $(1)_metal/logs/metal.log
+	@cat $(1)_metal/reports/metal_summary.rpt
+$(1)_metal/metal.sum $(1)_metal/final/acn.def: private FUNC_SDC = $(2)
+$(1)_metal/metal.sum $(1)_metal/final/acn.def: private LAYOUT_ENV += FF_LIBS="$(FF_LIBS)" STAGE_DIR=$(1)_metal \
+    METAL_START=$(1)/final/acn.odb
+$(1)_metal/final/acn.odb $(1)_metal/final/acn.spef $(1)_metal/final/acn.v: $(1)_metal/final/acn.def
+endef
+$(eval $(call metal_eco,$(B),$(FUNC_SDC)))
+$(eval $(call metal_eco,$(ECO),$(FUNC_REVB_SDC)))
+
+# Netlist of the patched RTL for the grade, the reference of the changed layouts' equivalence.
+PD_SYNTH_DIR := $(PD_DIR)/$(CONFIG)
+$(PD_SYNTH_DIR)/synth.sum $(PD_SYNTH_DIR)/acn.v: private SYNTH_DIR = $(PD_SYNTH_DIR)
+PD_RTL := $(addprefix $(PD_DIR)/,$(RTL_FILES))
+$(PD_RTL): $(PD_DIR)/patched
+$(PD_SYNTH_DIR)/synth.sum: $(PD_RTL) $(DESIGN_JSON) tools/synth.tcl tools/flow.mk $(FUNC_SDC) FORCE
+	$(call sum,$(SYNTH_CMD))
+$(PD_SYNTH_DIR)/acn.v: $(PD_SYNTH_DIR)/synth.sum
+	@mkdir -p $(@D)/rtl
+	@cp $(PD_RTL) $(@D)/rtl/
+	@echo "synthesis of the patched RTL: $(@D)/synth.log"
+	@$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@python3 scripts/cell_counts.py $@ | tee $(@D)/counts.txt
+
+# Equivalence of each changed layout with the patched RTL.
+# $(call metal_checks,START_FOLDER,CONFIG_NAME,PIN_REVISION)
+define metal_checks
+$(1)_metal/named/acn.v: $(1)_metal/final/acn.v scripts/name_registers.py
+	@mkdir -p $$(@D)
+	python3 scripts/name_registers.py $$< $(1)_metal/final/acn_registers.txt $$@
+# The reference is the patched RTL. The search takes its hints from the base's synthesis, from which the
+# layout's netlist comes: with the patched synthesis' hints no relation was found in the budget.
+$(1)_metal/eqcheck/pass: private EQUIV_NETLIST = $(1)_metal/named/acn.v
+$(1)_metal/eqcheck/pass: private SYNTH_RTL = $(addprefix $(PD_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+$(1)_metal/eqcheck/pass: $(1)_metal/named/acn.v $(PD_SYNTH_DIR)/acn.v
+
+$(1)_metal/gds.sum: $(1)_metal/final/acn.def flow/gds.py FORCE
+	$$(call sum,$$(ECO_GDS_ENV))
+$(1)_metal/final/acn.gds: $(1)_metal/gds.sum
+	@echo "gds: $(1)_metal/logs/gds.log"
+	@$$(ECO_GDS_ENV) GDS_DEF=$(1)_metal/final/acn.def GDS_OUT=$$@ $$(GDS_CMD) flow/gds.py > $(1)_metal/logs/gds.log 2>&1 \
+	    || { tail -20 $(1)_metal/logs/gds.log; exit 1; }
+
+signoff/$(2)_metal.sources.toml: $(1)_metal/final/acn.def scripts/power_sources.py
+	python3 scripts/power_sources.py $$< > $$@
+
+runs/$(notdir $(1))_metal_routed.png: $(1)_metal/final/acn.def flow/picture.tcl
+	@echo "picture: $$@"
+	@$$(LAYOUT_ENV) PICTURE_DEF=$$< PICTURE=$$@ $$(PICTURE_CMD) flow/picture.tcl > $(1)_metal/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(1)_metal/logs/picture_routed.log; exit 1; }
+
+.PHONY: signoff-$(2)-metal own-checks-$(2)-metal
+signoff-$(2)-metal: $(1)_metal/final/acn.gds signoff/$(2)_metal.sources.toml $(PD_SYNTH_DIR)/acn.v
+	signoff run signoff/$(2)_metal.toml -j $$(SIGNOFF_JOBS) --out build/signoff/$(2)_metal $$(SIGNOFF_ARGS)
+
+# The own checks read the patched RTL where they simulate it.
+own-checks-$(2)-metal: $(1)_metal/eqcheck/pass
+	$$(MAKE) own-checks DESIGN_JSON=eco/port_disable.json SPARES_UNUSED= OWN_DEF=$(1)_metal/final/acn.def \
+	    SKEW_INPUT=$(1)_metal/final/acn.def CHECKS_DIR=$$(CHECKS_DIR)_$(notdir $(1))_metal PIN_REVISION=$(3)
+endef
+$(eval $(call metal_checks,$(B),$(CONFIG),base))
+$(eval $(call metal_checks,$(ECO),$(CONFIG)_eco,B))
+
+.PHONY: metal metal-base metal-revb equiv-metal
+metal-base: $(B)_metal/final/acn.gds
+metal-revb: $(ECO)_metal/final/acn.gds
+metal: metal-base metal-revb
+equiv-metal: $(B)_metal/eqcheck/pass $(ECO)_metal/eqcheck/pass

@@ -66,17 +66,21 @@ endef
 
 $(eval $(call revision_views,$(B),$(FUNC_SDC)))
 $(eval $(call revision_views,$(ECO),$(FUNC_REVB_SDC)))
+$(eval $(call revision_views,$(B)_metal,$(FUNC_SDC)))
+$(eval $(call revision_views,$(ECO)_metal,$(FUNC_REVB_SDC)))
 
 # Every grade's views. The sign-off of a grade builds its own.
 GRADES := 1000 1100
-.PHONY: views views-grade views-base views-revb
+.PHONY: views views-grade views-base views-revb views-metal
 views:
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
-views-grade: views-base views-revb
+views-grade: views-base views-revb views-metal
 views-base: $(addprefix $(B)/views/,$(VIEW_FILES))
 	@ls -l $(B)/views
 views-revb: $(addprefix $(ECO)/views/,$(VIEW_FILES))
 	@ls -l $(ECO)/views
+views-metal: $(addprefix $(B)_metal/views/,$(VIEW_FILES)) $(addprefix $(ECO)_metal/views/,$(VIEW_FILES))
+	@ls -l $(B)_metal/views $(ECO)_metal/views
 
 # PORT TIMING OF THE VIEWS
 # Each revision's SS and FF view is read at a one-instance top with the port budgets and compared with the

@@ -47,9 +47,9 @@ except = ["input*", "output*"]
 reason = "the port buffers (input*, output*) of request ports 2 and 3 follow their pins to the north edge"
 
 # CHANGE LIMIT
-# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved: 1,836 of
-# the 61,206 in the routed base of the 1.1 GHz grade.
+# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved: 1,863 of
+# the 62,128 in the routed base of the 1.1 GHz grade, spare cells included.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1836
+max = 1863

@@ -46,9 +46,9 @@ except = ["input*", "output*"]
 reason = "the port buffers (input*, output*) of request ports 2 and 3 follow their pins to the north edge"
 
 # CHANGE LIMIT
-# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved: 1,846 of
-# the 61,549 in the routed base.
+# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved: 1,862 of
+# the 62,081 in the routed base, spare cells included.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1846
+max = 1862
