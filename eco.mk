@@ -119,7 +119,13 @@ endef
 $(eval $(call metal_eco,$(B),$(FUNC_SDC)))
 $(eval $(call metal_eco,$(ECO),$(FUNC_REVB_SDC)))
 
-# Netlist of the patched RTL for the grade, the reference of the changed layouts' equivalence.
+# Netlist of the patched RTL for the grade, the reference of the changed layouts' equivalence, and its proof
+# against the patched RTL.
+include tools/netlist_equiv.mk
+$(PD_SYNTH_DIR)/eqcheck/pass: private EQUIV_NETLIST = $(PD_SYNTH_DIR)/acn.v
+$(PD_SYNTH_DIR)/eqcheck/pass: private SYNTH_DIR = $(PD_SYNTH_DIR)
+$(PD_SYNTH_DIR)/eqcheck/pass: $(PD_SYNTH_DIR)/acn.v
+
 PD_SYNTH_DIR := $(PD_DIR)/$(CONFIG)
 $(PD_SYNTH_DIR)/synth.sum $(PD_SYNTH_DIR)/acn.v: private SYNTH_DIR = $(PD_SYNTH_DIR)
 PD_RTL := $(addprefix $(PD_DIR)/,$(RTL_FILES))
@@ -139,11 +145,11 @@ define metal_checks
 $(1)_metal/named/acn.v: $(1)_metal/final/acn.v scripts/name_registers.py
 	@mkdir -p $$(@D)
 	python3 scripts/name_registers.py $$< $(1)_metal/final/acn_registers.txt $$@
-# The reference is the patched RTL. The search takes its hints from the base's synthesis, from which the
-# layout's netlist comes: with the patched synthesis' hints no relation was found in the budget.
-$(1)_metal/eqcheck/pass: private EQUIV_NETLIST = $(1)_metal/named/acn.v
-$(1)_metal/eqcheck/pass: private SYNTH_RTL = $(addprefix $(PD_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-$(1)_metal/eqcheck/pass: $(1)_metal/named/acn.v $(PD_SYNTH_DIR)/acn.v
+# The patched RTL's synthesis is proved against that RTL, and the layout's netlist against the synthesis.
+$(1)_metal/eqnet/pass: private EQUIV_NETLIST = $(1)_metal/named/acn.v
+$(1)_metal/eqnet/pass: private GOLDEN_NETLIST = $(PD_SYNTH_DIR)/acn.v
+$(1)_metal/eqnet/pass: private SYNTH_DIR = $(PD_SYNTH_DIR)
+$(1)_metal/eqnet/pass: $(1)_metal/named/acn.v $(PD_SYNTH_DIR)/eqcheck/pass
 
 $(1)_metal/gds.sum: $(1)_metal/final/acn.def flow/gds.py FORCE
 	$$(call sum,$$(ECO_GDS_ENV))
@@ -165,7 +171,7 @@ signoff-$(2)-metal: $(1)_metal/final/acn.gds signoff/$(2)_metal.sources.toml $(P
 	signoff run signoff/$(2)_metal.toml -j $$(SIGNOFF_JOBS) --out build/signoff/$(2)_metal $$(SIGNOFF_ARGS)
 
 # The own checks read the patched RTL where they simulate it.
-own-checks-$(2)-metal: $(1)_metal/eqcheck/pass
+own-checks-$(2)-metal: $(1)_metal/eqnet/pass
 	$$(MAKE) own-checks DESIGN_JSON=eco/port_disable.json SPARES_UNUSED= OWN_DEF=$(1)_metal/final/acn.def \
 	    SKEW_INPUT=$(1)_metal/final/acn.def CHECKS_DIR=$$(CHECKS_DIR)_$(notdir $(1))_metal PIN_REVISION=$(3)
 endef
@@ -176,4 +182,4 @@ $(eval $(call metal_checks,$(ECO),$(CONFIG)_eco,B))
 metal-base: $(B)_metal/final/acn.gds
 metal-revb: $(ECO)_metal/final/acn.gds
 metal: metal-base metal-revb
-equiv-metal: $(B)_metal/eqcheck/pass $(ECO)_metal/eqcheck/pass
+equiv-metal: $(B)_metal/eqnet/pass $(ECO)_metal/eqnet/pass
