@@ -170,9 +170,10 @@ runs/$(notdir $(1))_metal_routed.png: $(1)_metal/final/acn.def flow/picture.tcl
 signoff-$(2)-metal: $(1)_metal/final/acn.gds signoff/$(2)_metal.sources.toml $(PD_SYNTH_DIR)/acn.v
 	signoff run signoff/$(2)_metal.toml -j $$(SIGNOFF_JOBS) --out build/signoff/$(2)_metal $$(SIGNOFF_ARGS)
 
-# The own checks read the patched RTL where they simulate it.
-own-checks-$(2)-metal: $(1)_metal/eqnet/pass
-	$$(MAKE) own-checks DESIGN_JSON=eco/port_disable.json SPARES_UNUSED= OWN_DEF=$(1)_metal/final/acn.def \
+# The own checks read the patched RTL where they simulate it. The design's file list stays the frozen one,
+# so that no stage of the base sees the patch.
+own-checks-$(2)-metal: $(1)_metal/eqnet/pass $(PD_RTL)
+	$$(MAKE) own-checks CHECK_RTL_FILES="$(PD_RTL)" SPARES_UNUSED= OWN_DEF=$(1)_metal/final/acn.def \
 	    SKEW_INPUT=$(1)_metal/final/acn.def CHECKS_DIR=$$(CHECKS_DIR)_$(notdir $(1))_metal PIN_REVISION=$(3)
 endef
 $(eval $(call metal_checks,$(B),$(CONFIG),base))
