@@ -80,3 +80,35 @@ their buffers.
      - medium
      - Beyond moving the 132 port buffers, the ECO resizes 34 cells on those paths and 3 port buffers, most of them to a faster threshold voltage. No register moves, no buffer is added and no stage is added.
      - revision B's sign-off setup slack at SS, and the ECO's report of the north-pin paths before and after routing
+
+Release 1.2: spare cells and the per-port disables
+--------------------------------------------------
+
+The plan's section on spare cells and the metal-only change was reviewed once, by a review that had only
+the requirements, the plan and the design as built. It worked the change through operation, resets and mode
+changes and the budgets, and found four faults. Each was fixed in the plan, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Per-port enables at CONTROL bits 11:8 with reset 0xF are cleared by the full-word writes that drivers and the testbench make (0x1 to enable, 0x3 to flush), so every port stops counting, and CONTROL reads 0xF00 after a reset. A read-modify-write is no way out, because bit 1 reads FLUSH_BUSY and could start a second flush.
+     - high
+     - The bits are ``PORT_DISABLE[3:0]`` with reset 0, so existing writes leave every port counting.
+     - the changed configurations' bench: ``test=workload`` and the reset runs unchanged, ``test=port_words`` (full-word enable and flush writes in traffic) and ``test=port_strobes``
+   * - The frozen layer list named the layers that the change may use, but the frozen check holds every listed layer unchanged, so the first new wire would fail it.
+     - medium
+     - ``base_layers`` proves the change metal-only, and ``layers`` may name only layers that the change leaves unchanged. Every other net is held as special wiring while the touched nets route.
+     - the frozen check of each changed configuration (``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``outline``)
+   * - Making every spare dont_touch while the spare flops must be clock sinks from the start stops the tree builder on a dont_touch sink.
+     - medium
+     - Every spare is fixed; only spare gates, buffers and tie cells are dont_touch, and our own check confirms the flops' types and places after routing.
+     - the clock tree stage of each base, and the own spare check on every final layout
+   * - ``PORT_DISABLE[3]`` runs about 230 um from the CSR to port 3 (about 40 fF of wire), which no spare flop or small gate drives within the 320 ps slew limit, and a metal-only change can add no repair buffer.
+     - low
+     - The CSR and port islands carry BUFx4, and the nets are budgeted as buffered at the CSR and at each port island that they pass.
+     - the electrical and timing checks of each changed configuration, and the ECO's report of the new paths

@@ -17,7 +17,7 @@ Clocks
 * In the shift mode both pins carry the 100 MHz shift clock in phase.
 
 The insertion delays below are the mean arrival at the registers, from each grade's routed and extracted base
-revision by the project's skew script. Revision B keeps the same tree, and its own check holds every sink's
+revision of release 1.2, with its spare cells, by the project's skew script. Revision B keeps the same tree, and its own check holds every sink's
 arrival to the base's within 5 ps (2 ps or less was measured).
 
 .. list-table::
@@ -29,20 +29,20 @@ arrival to the base's within 5 ps (2 ps or less was measured).
      - 1.1 GHz, SS
      - 1.1 GHz, FF
    * - ``core_clk`` registers
-     - 324.7 ps
-     - 182.0 ps
-     - 209.9 ps
-     - 131.5 ps
+     - 351.9 ps
+     - 195.4 ps
+     - 235.1 ps
+     - 147.3 ps
    * - ``cfg_clk`` registers
-     - 318.2 ps
-     - 164.9 ps
-     - 213.0 ps
-     - 117.3 ps
+     - 370.5 ps
+     - 188.8 ps
+     - 229.6 ps
+     - 127.3 ps
    * - macro clock pins, ahead of the ``core_clk`` mean
-     - 22.2 to 44.5 ps
-     - 14.0 to 30.4 ps
-     - 29.5 to 44.7 ps
-     - 14.6 to 31.9 ps
+     - 29.6 to 41.3 ps
+     - 15.6 to 24.3 ps
+     - 32.2 to 48.3 ps
+     - 15.6 to 29.7 ps
 
 The 1.1 GHz grade's tree is built of SLVT buffers, so its insertion delay is about a third shorter. A top
 that carries both grades must balance to the grade that it places.
@@ -118,15 +118,18 @@ static drop from those points, with 3 mW for each of its 18 macros, and leaves 1
 M8 and M9. A top whose M8 pitch or alignment differs must repeat the block's drop analysis.
 
 The 1.1 GHz grade draws 3.3 mW a macro and 186 mW in all in the workload, against 169 mW at 1.0 GHz, on the
-same grid. Its VDD drop stays under the 2% aim (1.82%), but its VSS drop is 2.16%, worst at the clock buffer
-of the queue macro ``u_ntf_queue.u_queue1``. A top that places the 1.1 GHz grade therefore has 0.84% of the 3%
-limit left for its own M8 and M9 on VSS, and 1.18% on VDD.
+same grid. With release 1.2's spare cells its drops are 1.99% on VDD, worst at the clock buffer of bank 3's
+count macro ``u_bank_3.u_count1``, and 2.26% on VSS, worst at the clock buffer of the queue macro
+``u_ntf_queue.u_queue1``, both above the 2% aim. A top that places the 1.1 GHz grade therefore has 0.74% of the
+3% limit left for its own M8 and M9 on VSS, and 1.01% on VDD. The metal change of the per-port disables leaves
+the grid as it is.
 
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``core_clk``
-registers and chain 15 holds the ``cfg_clk`` registers, so no chain changes clock. ``scan_en`` is 1 in the
+registers and chain 15 holds the ``cfg_clk`` registers, so no chain changes clock. From release 1.2 the chains
+also hold the 108 spare flops (11,470 flops in all), and the chain order delivered with the views lists them. ``scan_en`` is 1 in the
 shift mode and 0 otherwise. The scan flops have no reset.
 
 Revision B
@@ -228,3 +231,12 @@ What is not checked
   anything.
 * Flat timing of the block inside the top, and the drop of the top's M8 and M9, are the top's to check.
 * The macro's timing is typical only, derated by 10%, so every figure that rests on it is an estimate.
+
+Per-port disables
+-----------------
+
+Release 1.2 delivers each base and revision B in two forms: as built, and with the per-port disables made in
+metal alone (the interface note's Per-port disables). The changed form has the same pins, outline, clock
+tree and base layers, so a top can take either in the same slot, and its views replace the unchanged
+form's. A driver that writes CONTROL as a full word keeps every port counting on both forms. The change uses
+spare cells that every base carries (686 of them in 18 islands), which stay unused in the unchanged form.

@@ -302,6 +302,43 @@ the four per-bank record FIFOs (eight each) are not counted.
 
 Writing 0 to FLUSH has no effect, nor has writing 1 while FLUSH_BUSY is 1.
 
+Per-port disables
+~~~~~~~~~~~~~~~~~
+
+The four configurations of the metal change (the base and revision B of each grade, changed in metal
+alone) add one field to CONTROL. Everything else in this note holds for them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - meaning
+   * - 11:8
+     - PORT_DISABLE[3:0]
+     - RW, written with strobe 1
+     - 0
+     - bit P set: requests accepted at port P are not counted
+
+A well-formed request accepted at port P is counted only while ENABLE is 1 and PORT_DISABLE[P] is 0.
+Otherwise it is accepted, counted in ACCEPTEDP and discarded, as with ENABLE at 0. The driver can so stop
+counting one link, for example while its peer is reset, and keep the other links' counts.
+
+* The bits follow ENABLE's rules. They change at the write's W handshake edge; a request accepted at or
+  before that edge uses the old value and a later one the new value.
+* ENABLE and FLUSH are written with strobe 0 and PORT_DISABLE with strobe 1, so a write with strobe 0 alone
+  leaves the disables, and one with strobe 1 alone leaves ENABLE and FLUSH.
+* A full-word write of the kind that drivers make (0x1 to enable, 0x3 to flush while enabled) writes 0 to
+  the disables, and every port keeps counting. CONTROL reads 0 after a reset, as before.
+* CONTROL reads ``{20'b0, PORT_DISABLE, 6'b0, FLUSH_BUSY, ENABLE}``.
+* A ``cfg_rst_n`` reset clears the disables, at the same edge as ENABLE. A ``core_rst_n`` reset alone leaves
+  them.
+
+The statistics identity becomes: once traffic has drained and no flush has dropped entries, UPDATES +
+MERGES equals the well-formed requests accepted while ENABLE was 1 and their port was not disabled.
+
 AXI4-Lite behaviour
 -------------------
 

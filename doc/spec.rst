@@ -399,6 +399,92 @@ At 1.0 GHz the routed design drops 1.70% on VDD and 2.00% on VSS, and at 1.1 GHz
 and 2.16%. The worst places are the north end of bank 3, which is fed from one side only, and the queue
 macros.
 
+Spare cells
+-----------
+
+Every base carries spare cells, so that a change found after the base layers are made can be built in
+metal alone. They stand in 18 islands beside the units that a late change is likely to touch, and revision
+B takes the same islands, since ports 2 and 3 keep their registers in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - islands
+     - beside the registers of
+     - clock of the flops
+   * - 4
+     - each request port (``u_port_P``), in the port column
+     - ``core_clk``
+   * - 8
+     - each bank's coalescing buffer and update pipeline
+     - ``core_clk``
+   * - 2
+     - the notification queue's pointers and count, and its output stage
+     - ``core_clk``
+   * - 2
+     - the CSR's write side (ENABLE, THRESHOLD, FLUSH) and read side (read data, responses)
+     - ``cfg_clk``
+   * - 2
+     - the control unit and the statistics
+     - ``core_clk``
+
+We sized an island from the changes that such a block most often needs: a control field of a few bits, an
+enable, a small compare and one more counted event. A 4-bit field takes four flops, four AO22 hold muxes,
+inverters and NOR2 clears, and its read-back takes NOR2 and OR2 gates. An enable takes an AND2 or OR2, a
+compare XOR2 gates and a NAND2 or NOR2 to combine them, and an event an OR2 into the counter's step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one island
+     - count
+     - area (um2)
+   * - SDFHx1 scan flops (a 4-bit field and two single bits)
+     - 6
+     - 2.187
+   * - AO22x1
+     - 4
+     - 0.525
+   * - INVx1
+     - 4
+     - 0.175
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 4 each
+     - 1.400
+   * - XOR2x2
+     - 2
+     - 0.321
+   * - BUFx2
+     - 2
+     - 0.146
+   * - TIELOx1 (two) and TIEHIx1
+     - 3
+     - 0.131
+   * - total
+     - 37
+     - 4.885
+
+The nets of the per-port disables below run up to 230 um from the CSR to port 3, which no flop or small
+gate drives within the 320 ps slew limit, and a metal-only change can add no repair buffer. The two CSR
+islands therefore carry four BUFx4 each and every port island three, so that a net bound for port P is
+driven at the CSR and again at each port island that it passes. The 18 islands hold 686 cells and 90.0 um2,
+1.0% of the function's 8,678 um2 of cells in release 1.0's base, and the routed core fills 56.1%
+with them.
+
+The placement stage puts the islands after global placement. Each is five rows tall and about 4.7 um wide,
+in the nearest free window to the median of its unit's registers, outside taps, macro halos and the keep-outs
+at the macros' pin edges. Every spare is fixed. Gates, buffers and tie cells are also dont_touch, and so are
+their tie nets, so that no repair, resizing or buffering uses them. The flops are left free of dont_touch,
+because the tree builder stops on a dont_touch sink. Their clock pins are on the clock port's net from the
+start, and the scan stitching and the clock tree stage's restitching take them into the chain of their
+leaf, with D tied low. Using a flop therefore changes no clock net and no chain. Gate inputs are tied low
+and outputs are open. The placement stage writes the plan of every spare, and our own check holds the final
+layout of every configuration to it (type, place, orientation and fixed status) and, in a base and in
+revision B, finds every spare still unused.
+
+Spares are counted apart from the function's cells in every cell and area figure. They count in the
+utilization, which stays within 55.5% and 58% in the same outline.
+
 Timing budgets
 --------------
 
@@ -514,6 +600,63 @@ signal wire, and cost 6 ps of setup at SS in a trial run of the grade. It cut th
 delay that revision B's new routes cause from 1.7 to 1.3 ps at SS, against the ECO check's 5 ps tolerance,
 which is too little to pay for.
 
+Per-port disables by metal change
+---------------------------------
+
+The spares are proved on one functional change, made in metal alone on all four configurations (the base
+and revision B of both grades). CONTROL gains ``PORT_DISABLE[3:0]`` at bits 11:8, which the interface note
+specifies. The frozen RTL, the locked testbench and the locked model keep judging the bases. The change is
+a patch to copies of the RTL (``eco/port_disable_rtl.patch``) and of the model and testbench
+(``eco/port_disable_bench.patch``), which make applies in ``build/port_disable``, and the changed
+configurations name that copy as their design (``eco/port_disable.json``).
+
+In the RTL the change takes four ``cfg_clk`` flops in the CSR with a hold mux for a write of CONTROL with
+strobe 1 and a clear, a gate on ``enable`` at each port, and the read-back of bits 11:8. In the layout it is
+built from spares alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - connected to
+   * - PORT_DISABLE[3:0], D = ~rst & (write ? wdata : q), stored in QN's sense
+     - 4 SDFHx1, 4 AO22, 4 INV, 4 NOR2, 2 INV for the reset and the write's complement
+     - ``axil_wdata[11:8]`` behind their input buffers, the CSR's registered reset
+   * - write of byte 1
+     - a chain of AND2 (3 at 1.0 GHz, 4 at 1.1 GHz)
+     - the terms of the AND gate ahead of ENABLE that takes ``axil_wstrb[0]``, with ``axil_wstrb[1]`` in its place
+   * - read-back of bits 11:8
+     - NOR2 and AND2 for alignment and reset, a NAND2 with the CONTROL decode, 4 NOR2, 4 OR2 into the D of ``axil_rdata[11:8]``
+     - ``axil_araddr[1:0]``, the CONTROL decode (the term that ENABLE's read-back ANDs with ENABLE before ``axil_rdata[0]``)
+   * - gate at each port: ~ENABLE OR PORT_DISABLE[P] at the keep term
+     - 1 INV and 1 or 2 OR2 in port P's island
+     - the ~ENABLE pins of the keep term's gates in port P
+   * - drive along the port column
+     - BUFx4 at the CSR, and one in each port island that the net passes
+     - from each flop's QN
+
+The script ``eco/port_disable.tcl`` finds every connection by query on the routed database of its start.
+It follows the ENABLE register's output through buffers and inverters to its loads, and takes as port P's
+the loads whose cone reaches port P's entry registers. Each spare is the free one of its type nearest to the
+point that it serves, in the islands of the control band for the CSR's logic and in port P's island for the
+port's gate. No instance is added, removed, moved or resized, which the script checks before routing. Only
+the touched nets are routed again, incrementally and at double spacing, while every other wire is held as
+special wiring. 50 spares serve at 1.0 GHz and 51 at 1.1 GHz, and 82 and 84 nets are routed.
+
+The path from a PORT_DISABLE flop to a port's entry register crosses from ``cfg_clk`` to ``core_clk`` at one
+``core_clk`` period, as ENABLE's does, and is about 230 um long to port 3. Its new cells sit on the early
+~ENABLE input of the keep term, not on the reserved bits, which come from the request pins and bind the
+port's timing. An OR on one of those pins (which would have kept the ~ENABLE nets' wires) left the request
+inputs 6.7 ps of setup at 1.0 GHz, which revision B's 520 ps inputs could not have met.
+
+The ~ENABLE nets run the length of the port column on M6 and M7, and a net is routed again whole, so the
+change reaches every signal layer and cut from M1 to M7. The frozen check therefore proves it metal-only by
+its base layers (every cell, fill included, in its place), with the clock tree, ports, pins and outline of
+its start. The changed configurations are ``signoff/acn_metal.toml`` and ``acn_eco_metal.toml`` at 1.0 GHz
+and ``acn_1100_metal.toml`` and ``acn_1100_eco_metal.toml`` at 1.1 GHz, each with the limits of its start.
+Equivalence is proved against the patched RTL's own synthesis.
+
 Verification
 ------------
 
@@ -521,6 +664,14 @@ The reference model (``model/``) is an exact model of the counter cache fed with
 note and the interface note. The self-checking testbench (``tb/``) compares every record, ready and AXI
 response with it. Where merging depends on timing, it checks the invariants that the interface note states.
 Its runs are listed in the design review table with the faults they cover.
+
+The changed configurations of the per-port disables run a patched copy of the model and testbench. It adds
+six tests to the twelve run entries, which sign-off allows no more of (``port_edges`` and ``port_all`` with
+``enable``, ``port_words`` with ``flush``, ``port_strobes`` with ``errors``, and one for each reset), and it
+checks after every test that UPDATES + MERGES equals the requests counted since the last core reset. Only one
+drawn mutant lands in the new logic. The random run does not write the disables, strobe combinations other
+than strobe 1 alone, strobes 0 and 1 together and full words are checked with the ports idle, and the exact
+edge at which a ``cfg_clk`` reset clears the disables cannot be seen, because ENABLE falls at the same edge.
 
 Two control mutants survive every run. We keep them as survivors and do not add logic to the RTL for them.
 

@@ -1,0 +1,156 @@
+Per-port disables by metal change
+=================================
+
+Release 1.2 proves the spare cells on one functional change, CONTROL's ``PORT_DISABLE[3:0]``, made in metal
+alone on the routed database of all four configurations. The specification's section on the change gives the
+logic and the spares that build it; this record keeps the runs that decided how.
+
+The patch
+---------
+
+The RTL patch adds the four ``cfg_clk`` flops, their write with strobe 1 and their read-back to ``acn_csr``,
+and gates each port's ``enable`` with its disable in ``acn``. The bench patch changes the model's CONTROL
+rules and counting, keeps a copy of the disables in the bench that changes at the W handshake edge, checks
+UPDATES + MERGES against the requests counted since the last core reset after every test, and adds six
+tests, which share the twelve run entries that sign-off allows (``+test=enable,port_edges,port_all`` and so
+on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the patched RTL (sign-off, ``--only design,bench,coverage,mutants``)
+     - result
+   * - bench
+     - 12 of 12 runs, 3.3 s of simulation
+   * - coverage
+     - 559 of 559 lines, 161 of 161 branches
+   * - mutants
+     - 30 of 30 killed, 18 of 20 in control (the two survivors of the frozen RTL)
+
+Only one drawn mutant lands in the new logic. Eight faulty copies of the patched RTL were therefore made by
+hand and run on the patched bench: no disables at all, the new value one edge late and one edge early, no
+clear by a ``cfg_clk`` reset, a clear by a ``core_clk`` reset, a write with strobe 0, no clear by full-word
+writes, and the read-back at the wrong bits. Each failed the test aimed at it. These copies are not kept in
+the project, so no check repeats them.
+
+Spares used and nets routed
+---------------------------
+
+The script finds every pin by query. At 1.0 GHz the write gate ahead of ENABLE is an AND4 (3 terms besides
+``axil_wstrb[0]``), at 1.1 GHz an AND5 (4 terms), and the CONTROL decode is the term that ENABLE's read-back
+ANDs with ENABLE in an AO221 at both grades. ENABLE's register reaches seven keep-term gates at 1.0 GHz (an
+OR4 in each port and an OA33 in ports 0, 2 and 3) and four OR4 at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - spares used
+     - nets routed
+     - nets held
+     - router violations
+   * - 1.0 GHz base, revision B
+     - 50 (29 in the CSR's write island, 3 in its read island, 4 in the statistics island, 14 in the port islands)
+     - 82
+     - 57,837
+     - 0
+   * - 1.1 GHz base, revision B
+     - 51 (one more AND2 for the fourth write term)
+     - 84
+     - 57,942
+     - 0
+
+The used spares and their places are in ``reports/metal_spares_used.rpt`` of each build folder.
+
+Timing of the new paths
+-----------------------
+
+Slack in ps from the ECO's reports, before routing with placement parasitics and after routing with the
+layout tool's extraction (sign-off's figures are in the table of runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - 1.0 GHz base, placed
+     - routed
+     - 1.0 GHz revision B, routed
+     - 1.1 GHz base, placed
+     - routed
+     - 1.1 GHz revision B, routed
+   * - PORT_DISABLE to the ports, setup SS
+     - +205.6
+     - +256.7
+     - +237.1
+     - +63.7
+     - +159.6
+     - +157.9
+   * - same, hold FF
+     - +88.7
+     - +73.7
+     - +74.3
+     - +124.2
+     - +115.4
+     - +115.7
+   * - writes into PORT_DISABLE, setup SS
+     - +491.8
+     - +460.6
+     - +463.6
+     - +428.1
+     - +387.5
+     - +401.2
+   * - same, hold FF
+     - +20.7
+     - +22.5
+     - +20.4
+     - +22.9
+     - +25.9
+     - +28.8
+   * - read-back into ``axil_rdata``, setup SS
+     - +482.2
+     - +461.8
+     - +462.2
+     - +369.3
+     - +369.1
+     - +367.6
+   * - same, hold FF
+     - +48.2
+     - +51.5
+     - +50.6
+     - +73.1
+     - +74.6
+     - +74.9
+
+Before routing the disable nets have placement parasitics only, which at 1.1 GHz read 96 ps worse than the
+routed wires. The worst setup path of each whole
+design is unchanged by the change (+21.8 ps at 1.0 GHz, +58.4 ps at 1.1 GHz in the layout tool's own
+report), and no hold repair was needed.
+
+Masks
+-----
+
+The change reaches every signal layer from M1 to M7 and the cuts between them. Compared shape by shape with
+its start, each changed DEF has new shapes on every layer up to M7, and 16 to 20 shapes of M6 and 2 to 6 of
+M7 are gone at 1.0 GHz. Nothing of the block lies above M7. The frozen check proves the change metal-only by
+its base layers, so no layer is named as unchanged.
+
+What failed
+-----------
+
+- **An OR on a sibling pin.** The first version left the ~ENABLE nets alone and put the disable on another
+  pin of the keep term's OR group, the reserved bits' partial OR. M6 and M7 then stayed exactly as they were
+  (0 shapes gone or new), but the new OR2 sat in the path from the request pins: ``req3_data[47]`` to
+  ``u_port_3.entry0_q[42]`` kept 6.7 ps of setup at 1.0 GHz, against 21.8 ps before, and revision B's
+  520 ps inputs would have failed. The disable therefore joins the early ~ENABLE input.
+- **Keeping the wires of the ~ENABLE nets.** Leaving their wires in place while the other touched nets were
+  routed did not help: the router routes a touched net again whole, and 16 shapes of M6 and 5 of M7 went as
+  before.
+- **Control-band spares.** With the CSR's two islands alone, the ninth NOR2 was missing. The CSR's logic now
+  also takes spares from the statistics island beside it.
+- **Revision B's database** already holds the double-spacing rule of its own route step, so the script
+  creates the rule only where it is missing.
+- **Equivalence against the RTL.** The checker's proof of the changed layout's netlist against the patched RTL
+  found no relation between the registers in 600 s, nor in a second run of 2,400 s (it stopped at 1,716 s),
+  whether its hints came from the patched RTL's synthesis or the base's. Sign-off's own check passed the same
+  netlist against the patched synthesis in 70 s. The proof now goes in two steps, the patched RTL against its
+  synthesis and that synthesis against the layout, each of which passes in minutes.
