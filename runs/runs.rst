@@ -249,3 +249,34 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,867 and 13,888
      - Revision B by ECO
+   * - spare cells in every base, both grades, base and revision B
+     - 361f196
+     - layouts to GDS, own checks, sign-off in full (the 1.1 GHz revision B still running at this record)
+     - +32.8 and +19.1 (1.0 GHz), +65.5 (1.1 GHz base)
+     - 0
+     - +8.4 (1.0 GHz, FF), +8.2 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,981 and 14,015 (flow), spares 90 of it
+     - Spare cells in every base
+   * - per-port disables, OR on a reserved-bit pin of the keep term
+     - before 9ee2bfd
+     - metal ECO on release 1.0's base, detailed route; M6 and M7 unchanged
+     - +6.7 (flow, 1.0 GHz)
+     - 0
+     - +8.7 (flow, FF)
+     - 0
+     - 0
+     - 13,981
+     - Per-port disables by metal change
+   * - per-port disables, ~ENABLE gated at each port's keep term
+     - 9ee2bfd
+     - metal ECO on all four, GDS, own checks and equivalence; sign-off of the 1.1 GHz base's change running at
+       this record
+     - +21.8 and +18.6 (flow, 1.0 GHz), +58.4 and +20.9 (flow, 1.1 GHz)
+     - 0
+     - +8.7 (flow, 1.0 GHz, FF), +8.9 (flow, 1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,981 and 14,015
+     - Per-port disables by metal change

@@ -22,10 +22,10 @@ acn_1100,core_area_um2,24905.9
 acn_1100,die_area_um2,25257.9
 acn_1100,excepted_endpoints,0
 acn_1100,exceptions,2
-acn_1100,hold_slack_ns,0.008154
+acn_1100,hold_slack_ns,0.008199
 acn_1100,period_ns,0.909
 acn_1100,power_mw,186.105
-acn_1100,setup_slack_ns,0.038566
+acn_1100,setup_slack_ns,0.065529
 acn_1100,synth_cells,47689
 acn_1100,timed_endpoints,48694
 acn_1100,wire_length_um,461713
@@ -51,7 +51,7 @@ acn_eco,bench_updates_per_cycle,4
 acn_eco,cell_area_um2,8653.46
 acn_eco,core_area_um2,24905.9
 acn_eco,die_area_um2,25257.9
-acn_eco,eco_cells_changed,192
+acn_eco,eco_cells_changed,186
 acn_eco,excepted_endpoints,0
 acn_eco,exceptions,2
 acn_eco,hold_slack_ns,0.00292
