@@ -154,3 +154,26 @@ What failed
   whether its hints came from the patched RTL's synthesis or the base's. Sign-off's own check passed the same
   netlist against the patched synthesis in 70 s. The proof now goes in two steps, the patched RTL against its
   synthesis and that synthesis against the layout, each of which passes in minutes.
+
+Sign-off
+--------
+
+The 1.1 GHz base's change was signed off in a full run (``signoff run signoff/acn_1100_metal.toml
+--record``): SIGNOFF PASS, 29 checks passed, with setup +65.0 ps at SS, hold +8.2 ps at FF (+14.8 ps at TT),
+drops of 1.99% (VDD) and 2.26% (VSS), the twelve bench runs on the RTL and on its netlists, and a frozen check
+that counts 0 cells added, removed, resized or moved and 84 nets routed again.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS acn_1100_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other three changed configurations have had no full run yet, because each takes about two hours beside
+the others. Their frozen and equivalence checks passed in runs of those checks alone (``--only
+frozen,equiv``): 0 cells changed, and 82, 82 and 84 nets routed again, for release 1.0's base, its revision B
+and the 1.1 GHz revision B. The twelve runs of the patched bench passed on each of their netlists (``--only
+gatesim``, 24 of 24 items each), and so did LVS (``--only lvs,...``, 7 of 7 items each). Slack, electrical, routing and power passed
+alone on release 1.0's two (setup +32.8 and +19.4 ps at SS, hold +9.6 and +9.7 ps at FF, 0 router
+violations). These are not sign-off runs, and the full runs and ``signoff run --release`` remain to be done.

@@ -251,8 +251,9 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - Revision B by ECO
    * - spare cells in every base, both grades, base and revision B
      - 361f196
-     - layouts to GDS, own checks, sign-off in full (the 1.1 GHz revision B still running at this record)
-     - +32.8 and +19.1 (1.0 GHz), +65.5 (1.1 GHz base)
+     - layouts to GDS, own checks, sign-off in full: PASS on three, release 1.0's revision B failing only the
+       record, which was renewed
+     - +32.8 and +19.1 (1.0 GHz), +65.5 and +21.5 (1.1 GHz)
      - 0
      - +8.4 (1.0 GHz, FF), +8.2 (1.1 GHz, FF)
      - 0
@@ -271,9 +272,9 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - Per-port disables by metal change
    * - per-port disables, ~ENABLE gated at each port's keep term
      - 9ee2bfd
-     - metal ECO on all four, GDS, own checks and equivalence; sign-off of the 1.1 GHz base's change running at
-       this record
-     - +21.8 and +18.6 (flow, 1.0 GHz), +58.4 and +20.9 (flow, 1.1 GHz)
+     - metal ECO on all four, GDS, own checks and equivalence; sign-off in full of the 1.1 GHz base's change
+       (PASS), frozen, equivalence, gate simulation and LVS alone on the other three
+     - +21.8 and +18.6 (flow, 1.0 GHz), +65.0 (sign-off) and +20.9 (flow, 1.1 GHz)
      - 0
      - +8.7 (flow, 1.0 GHz, FF), +8.9 (flow, 1.1 GHz, FF)
      - 0

@@ -32,19 +32,34 @@ acn_1100,wire_length_um,461713
 acn_1100_eco,bench_latency_cycles,9
 acn_1100_eco,bench_notifications_per_cycle,1
 acn_1100_eco,bench_updates_per_cycle,4
-acn_1100_eco,cell_area_um2,8674.36
+acn_1100_eco,cell_area_um2,8801.26
 acn_1100_eco,core_area_um2,24905.9
 acn_1100_eco,die_area_um2,25257.9
-acn_1100_eco,eco_cells_changed,169
+acn_1100_eco,eco_cells_changed,186
 acn_1100_eco,excepted_endpoints,0
 acn_1100_eco,exceptions,2
-acn_1100_eco,hold_slack_ns,0.008149
+acn_1100_eco,hold_slack_ns,0.008199
 acn_1100_eco,period_ns,0.909
-acn_1100_eco,power_mw,186.157
-acn_1100_eco,setup_slack_ns,0.035039
+acn_1100_eco,power_mw,186.326
+acn_1100_eco,setup_slack_ns,0.021546
 acn_1100_eco,synth_cells,47689
-acn_1100_eco,timed_endpoints,48694
-acn_1100_eco,wire_length_um,472485
+acn_1100_eco,timed_endpoints,48910
+acn_1100_eco,wire_length_um,474272
+acn_1100_metal,bench_latency_cycles,9
+acn_1100_metal,bench_notifications_per_cycle,1
+acn_1100_metal,bench_updates_per_cycle,4
+acn_1100_metal,cell_area_um2,8801.26
+acn_1100_metal,core_area_um2,24905.9
+acn_1100_metal,die_area_um2,25257.9
+acn_1100_metal,excepted_endpoints,0
+acn_1100_metal,exceptions,2
+acn_1100_metal,hold_slack_ns,0.008197
+acn_1100_metal,period_ns,0.909
+acn_1100_metal,power_mw,186.275
+acn_1100_metal,setup_slack_ns,0.065021
+acn_1100_metal,synth_cells,47535
+acn_1100_metal,timed_endpoints,48918
+acn_1100_metal,wire_length_um,465305
 acn_eco,bench_latency_cycles,9
 acn_eco,bench_notifications_per_cycle,1
 acn_eco,bench_updates_per_cycle,4
