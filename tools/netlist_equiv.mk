@@ -3,27 +3,8 @@
 # A metal change's layout is proved against the synthesis of the patched RTL, which is itself proved against
 # that RTL: against the RTL directly the search found no relation between the registers within 1,716 s,
 # where each of the two steps takes minutes. The reference run only writes the macros' boxes.
-define eqcheck_netlist_job
-input_paths:
-  - ['in/gold.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$(TOP)'
-verilog_design2_top: '$(TOP)'
-liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(MACRO_LIB)))]
-mode: replace
-golden_x: free
-coarse_cells: false
-clock: [core_clk, cfg_clk]
-control_rule: off
-constants: {scan_en: 0}
-reset: {core_rst_n: 0, cfg_rst_n: 0}
-reset_cycles: 2
-unset_registers: chosen_after_reset
-hints: ['in/stages']
-budget_wall_s: $(EQ_BUDGET_S)
-threads: $(THREADS)
-report_json: 'report.json'
-endef
+# The job is the RTL proof's with the golden netlist in the reference's place, read as cells.
+eqcheck_netlist_job = $(subst coarse_cells: true,coarse_cells: false,$(subst ['in/ref.v'$(comma),['in/gold.v'$(comma),$(eqcheck_job)))
 export eqcheck_netlist_job
 
 # FOLDER/eqnet/pass proves EQUIV_NETLIST against GOLDEN_NETLIST, with the hints of SYNTH_DIR's synthesis.
