@@ -175,5 +175,5 @@ the others. Their frozen and equivalence checks passed in runs of those checks a
 frozen,equiv``): 0 cells changed, and 82, 82 and 84 nets routed again, for release 1.0's base, its revision B
 and the 1.1 GHz revision B. The twelve runs of the patched bench passed on each of their netlists (``--only
 gatesim``, 24 of 24 items each), and so did LVS (``--only lvs,...``, 7 of 7 items each). Slack, electrical, routing and power passed
-alone on release 1.0's two (setup +32.8 and +19.4 ps at SS, hold +9.6 and +9.7 ps at FF, 0 router
+alone on all three (setup +32.8, +19.4 and +21.5 ps at SS, hold +9.6, +9.7 and +8.2 ps at FF, 0 router
 violations). These are not sign-off runs, and the full runs and ``signoff run --release`` remain to be done.

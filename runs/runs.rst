@@ -273,7 +273,8 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
    * - per-port disables, ~ENABLE gated at each port's keep term
      - 9ee2bfd
      - metal ECO on all four, GDS, own checks and equivalence; sign-off in full of the 1.1 GHz base's change
-       (PASS), frozen, equivalence, gate simulation and LVS alone on the other three
+       (PASS); frozen, equivalence, gate simulation, LVS, slack, electrical, routing and power alone on the
+       other three
      - +21.8 and +18.6 (flow, 1.0 GHz), +65.0 (sign-off) and +20.9 (flow, 1.1 GHz)
      - 0
      - +8.7 (flow, 1.0 GHz, FF), +8.9 (flow, 1.1 GHz, FF)

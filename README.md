@@ -59,8 +59,8 @@ with the patched RTL as the reference.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partial runs: frozen, equiv, gatesim, LVS, slack, electrical, routing, power pass | partial runs: frozen, equiv, gatesim, LVS, slack, electrical, routing, power pass | **PASS** | partial runs: frozen, equiv, gatesim, LVS pass | sign-off |
-| setup at SS, hold at FF, IR | as the start's | +32.8 ps, +9.6 ps (+12.8 ps at TT), IR not run | +19.4 ps, +9.7 ps (+12.8 ps at TT), IR not run | +65.0 ps, +8.2 ps (+14.8 ps at TT), VDD 1.99%, VSS 2.26% | not run | sign-off; partial runs at 1.0 GHz |
+| sign-off verdict | SIGNOFF PASS | partial runs: frozen, equiv, gatesim, LVS, slack, electrical, routing, power pass | partial runs: frozen, equiv, gatesim, LVS, slack, electrical, routing, power pass | **PASS** | partial runs: frozen, equiv, gatesim, LVS, slack, electrical, routing, power pass | sign-off |
+| setup at SS, hold at FF, IR | as the start's | +32.8 ps, +9.6 ps (+12.8 ps at TT), IR not run | +19.4 ps, +9.7 ps (+12.8 ps at TT), IR not run | +65.0 ps, +8.2 ps (+14.8 ps at TT), VDD 1.99%, VSS 2.26% | +21.5 ps, +8.2 ps (+14.8 ps at TT), IR not run | sign-off; partial runs on the other three |
 | metal only | no instance added, removed, moved or resized | 50 spares used; 0 cells added, removed, resized or moved, 82 nets routed again | 50 spares; 0 cells changed, 82 nets | 51 spares; 0 cells changed, 84 nets | 51 spares; 0 cells changed, 84 nets | ECO script, sign-off frozen |
 | masks | as few as the change allows | M1 to M7 and their cuts | same | same | same | [runs/metal_eco.rst](runs/metal_eco.rst) |
 | new paths, setup at SS | as the start's | +256.7 ps | +237.1 ps | +159.6 ps | +157.9 ps | ECO report |
@@ -98,9 +98,9 @@ Open:
   1.1 GHz grade and on the 1.1 GHz base's metal change. Release 1.0's revision B and the 1.1 GHz base passed
   every check of their full runs but `record` (a change count of 186 against 192, and setup +65.5 ps against
   +38.6 ps), whose figures were recorded again since. The metal changes of release 1.0's base and revision B
-  and of the 1.1 GHz revision B have had runs of some checks only (frozen, equiv, gatesim and LVS on all
-  three, and slack, electrical, routing and power on the two of release 1.0), because a full run takes
-  about two hours beside the others. `signoff run --release` on all eight configurations, which declares
+  and of the 1.1 GHz revision B have had runs of some checks only (frozen, equiv, gatesim, LVS, slack,
+  electrical, routing and power, all passed; not drc, ir, mutants or the constraint audits), because a full
+  run takes about two hours beside the others. `signoff run --release` on all eight configurations, which declares
   release 1.2, has not been run;
 - the change reaches every metal mask from M1 to M7: the ~ENABLE nets that it cuts run on M6 and M7, and a
   cheaper insertion that kept M6 and M7 cost the request inputs their setup margin
