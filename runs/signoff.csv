@@ -45,6 +45,21 @@ acn_1100_eco,setup_slack_ns,0.021546
 acn_1100_eco,synth_cells,47689
 acn_1100_eco,timed_endpoints,48910
 acn_1100_eco,wire_length_um,474272
+acn_1100_eco_metal,bench_latency_cycles,9
+acn_1100_eco_metal,bench_notifications_per_cycle,1
+acn_1100_eco_metal,bench_updates_per_cycle,4
+acn_1100_eco_metal,cell_area_um2,8801.26
+acn_1100_eco_metal,core_area_um2,24905.9
+acn_1100_eco_metal,die_area_um2,25257.9
+acn_1100_eco_metal,excepted_endpoints,0
+acn_1100_eco_metal,exceptions,2
+acn_1100_eco_metal,hold_slack_ns,0.008196
+acn_1100_eco_metal,period_ns,0.909
+acn_1100_eco_metal,power_mw,186.327
+acn_1100_eco_metal,setup_slack_ns,0.021531
+acn_1100_eco_metal,synth_cells,47535
+acn_1100_eco_metal,timed_endpoints,48918
+acn_1100_eco_metal,wire_length_um,475955
 acn_1100_metal,bench_latency_cycles,9
 acn_1100_metal,bench_notifications_per_cycle,1
 acn_1100_metal,bench_updates_per_cycle,4
@@ -76,3 +91,33 @@ acn_eco,setup_slack_ns,0.027403
 acn_eco,synth_cells,47528
 acn_eco,timed_endpoints,48694
 acn_eco,wire_length_um,469029
+acn_eco_metal,bench_latency_cycles,9
+acn_eco_metal,bench_notifications_per_cycle,1
+acn_eco_metal,bench_updates_per_cycle,4
+acn_eco_metal,cell_area_um2,8767.93
+acn_eco_metal,core_area_um2,24905.9
+acn_eco_metal,die_area_um2,25257.9
+acn_eco_metal,excepted_endpoints,0
+acn_eco_metal,exceptions,2
+acn_eco_metal,hold_slack_ns,0.009651
+acn_eco_metal,period_ns,1
+acn_eco_metal,power_mw,169.336
+acn_eco_metal,setup_slack_ns,0.019415
+acn_eco_metal,synth_cells,47383
+acn_eco_metal,timed_endpoints,48918
+acn_eco_metal,wire_length_um,477361
+acn_metal,bench_latency_cycles,9
+acn_metal,bench_notifications_per_cycle,1
+acn_metal,bench_updates_per_cycle,4
+acn_metal,cell_area_um2,8767.93
+acn_metal,core_area_um2,24905.9
+acn_metal,die_area_um2,25257.9
+acn_metal,excepted_endpoints,0
+acn_metal,exceptions,2
+acn_metal,hold_slack_ns,0.009647
+acn_metal,period_ns,1
+acn_metal,power_mw,169.288
+acn_metal,setup_slack_ns,0.032789
+acn_metal,synth_cells,47383
+acn_metal,timed_endpoints,48918
+acn_metal,wire_length_um,466648
