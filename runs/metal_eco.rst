@@ -170,10 +170,45 @@ that counts 0 cells added, removed, resized or moved and 84 nets routed again.
    PASS  gatesim      24 of 24 items passed
    SIGNOFF PASS acn_1100_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The other three changed configurations have had no full run yet, because each takes about two hours beside
-the others. Their frozen and equivalence checks passed in runs of those checks alone (``--only
-frozen,equiv``): 0 cells changed, and 82, 82 and 84 nets routed again, for release 1.0's base, its revision B
-and the 1.1 GHz revision B. The twelve runs of the patched bench passed on each of their netlists (``--only
-gatesim``, 24 of 24 items each), and so did LVS (``--only lvs,...``, 7 of 7 items each). Slack, electrical, routing and power passed
-alone on all three (setup +32.8, +19.4 and +21.5 ps at SS, hold +9.6, +9.7 and +8.2 ps at FF, 0 router
-violations). These are not sign-off runs, and the full runs and ``signoff run --release`` remain to be done.
+The other three changed configurations were first judged in runs of some checks alone (frozen, equivalence,
+gate simulation, LVS, slack, electrical, routing and power), which all passed. Each then had a full run with
+``--record`` at commit 273dfdb, three side by side, on the layouts of that commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS acn_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_1100_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup, SS
+     - hold, SS, TT, FF
+     - drop, VDD and VSS
+     - cells changed, nets routed again
+     - run time
+   * - ``acn_metal``
+     - +32.8 ps
+     - +22.0, +12.8, +9.6 ps
+     - 1.71%, 1.84%
+     - 0, 82
+     - 109 minutes
+   * - ``acn_eco_metal``
+     - +19.4 ps
+     - +21.8, +12.8, +9.7 ps
+     - 1.71%, 1.84%
+     - 0, 82
+     - 111 minutes
+   * - ``acn_1100_eco_metal``
+     - +21.5 ps
+     - +25.9, +14.8, +8.2 ps
+     - 1.99%, 2.26%
+     - 0, 84
+     - 92 minutes
+
+The record check has nothing to compare in a run that writes the record, so it shows as not applicable in
+these three. Frozen, equivalence, the twelve runs of the patched bench on the RTL and on the netlists (24 of
+24), DRC, IR drop and the mutants passed on each. The mutant survivors are the two control survivors of the
+bases (the flush drop during the walk and bit 26 of the HITS counter).
