@@ -212,3 +212,37 @@ The record check has nothing to compare in a run that writes the record, so it s
 these three. Frozen, equivalence, the twelve runs of the patched bench on the RTL and on the netlists (24 of
 24), DRC, IR drop and the mutants passed on each. The mutant survivors are the two control survivors of the
 bases (the flush drop during the walk and bit 26 of the HITS counter).
+
+Release bars
+------------
+
+``signoff run --release`` then ran in clean checkouts inside the project's folder, so that the lock was
+compared, on the build of commit 273dfdb: release 1.0's base, its revision B and the 1.1 GHz base in a
+checkout of 273dfdb, and the metal changes of release 1.0's base and of the 1.1 GHz revision B in a checkout
+of 0f89485, which adds the three records above. The layouts of both checkouts are one build folder, copied from the one that the full
+runs read and brought up to date by make, which rebuilt nothing but release 1.0's base GDS (the same layout
+with new time stamps). Every input that the full runs read, but the GDS files, has the same content there.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 328 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 270 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 270 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn_1100_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each gave the figures of its full run again (setup +32.8, +19.1, +65.5, +32.8 and +21.5 ps at SS, hold +8.4,
++8.4, +8.2, +9.6 and +8.2 ps at FF) in 81 to 103 minutes. The sign-off command refuses ``--record`` together with
+``--release``, so the three metal changes were recorded in full runs of their own first.
+
+Not run with the release bars: ``acn_eco_metal``, ``acn_1100_eco`` and ``acn_1100_metal``. Each of them has a full run with SIGNOFF PASS on the same
+layout, listed above and in the record of the spare cells.

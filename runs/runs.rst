@@ -282,3 +282,14 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,981 and 14,015
      - Per-port disables by metal change
+   * - release 1.2 sign-off: full runs of three metal changes, then the release bars
+     - 273dfdb, 0f89485
+     - full runs with ``--record`` of ``acn_metal``, ``acn_eco_metal`` and ``acn_1100_eco_metal`` (PASS);
+       ``--release`` in clean checkouts on ``acn``, ``acn_eco``, ``acn_1100``, ``acn_metal`` and ``acn_1100_eco_metal`` (PASS)
+     - +32.8 and +19.4 (1.0 GHz changes), +21.5 (1.1 GHz revision B's change)
+     - 0
+     - +9.6 and +9.7 (1.0 GHz, FF), +8.2 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,981 and 14,015
+     - Per-port disables by metal change
