@@ -121,7 +121,10 @@ The 1.1 GHz grade draws 3.3 mW a macro and 186 mW in all in the workload, agains
 same grid. With release 1.2's spare cells its drops are 1.99% on VDD, worst at the clock buffer of bank 3's
 count macro ``u_bank_3.u_count1``, and 2.26% on VSS, worst at the clock buffer of the queue macro
 ``u_ntf_queue.u_queue1``, both above the 2% aim. A top that places the 1.1 GHz grade therefore has 0.74% of the
-3% limit left for its own M8 and M9 on VSS, and 1.01% on VDD. The metal change of the per-port disables leaves
+3% limit left for its own M8 and M9 on VSS, and 1.01% on VDD. Both peaks lie at macro clock buffers that stand between a
+macro's halo and the first core M5 strap, where the rails are fed from one side only. A build of the 1.1 GHz
+base with each of those buffers on the nearest strap pair read 1.86% on VDD and 1.81% on VSS, but that change
+is not in release 1.2's layouts. The metal change of the per-port disables leaves
 the grid as it is.
 
 Scan

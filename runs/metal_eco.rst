@@ -244,5 +244,26 @@ Each gave the figures of its full run again (setup +32.8, +19.1, +65.5, +32.8 an
 +8.4, +8.2, +9.6 and +8.2 ps at FF) in 81 to 103 minutes. The sign-off command refuses ``--record`` together with
 ``--release``, so the three metal changes were recorded in full runs of their own first.
 
-Not run with the release bars: ``acn_eco_metal``, ``acn_1100_eco`` and ``acn_1100_metal``. Each of them has a full run with SIGNOFF PASS on the same
-layout, listed above and in the record of the spare cells.
+The other three ran with the release bars on a build of commit 9099de0, which changes only documents and
+records after 273dfdb. The build folder was empty, and the flow made every layout again, with the committed
+pictures and feed-point files byte for byte as they were. The three ran in a clean checkout of 9099de0
+inside the project's folder, started 25 minutes apart:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 184 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 209 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS acn_1100_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 182 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS acn_1100_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They gave the figures of their full runs again (setup +19.4, +21.5 and +65.0 ps at SS, hold +9.7, +8.2
+and +8.2 ps at FF) in 57 to 81 minutes, and each held at most 9.6 GB. With these, all eight configurations of
+release 1.2 have passed with the release bars.

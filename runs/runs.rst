@@ -293,3 +293,14 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,981 and 14,015
      - Per-port disables by metal change
+   * - release 1.2 declared: the release bars on the last three configurations
+     - 9099de0
+     - build from an empty folder; ``--release`` in a clean checkout on ``acn_eco_metal``, ``acn_1100_eco``
+       and ``acn_1100_metal`` (PASS), so that all eight have passed with the release bars
+     - +19.4 (1.0 GHz revision B's change), +21.5 (1.1 GHz revision B), +65.0 (1.1 GHz base's change)
+     - 0
+     - +9.7 (1.0 GHz, FF), +8.2 and +8.2 (1.1 GHz, FF)
+     - 0
+     - 0
+     - 13,981 and 14,015
+     - Per-port disables by metal change

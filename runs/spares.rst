@@ -84,10 +84,39 @@ The grade's VSS drop
 --------------------
 
 The grade's VSS drop was 2.16% at the queue macro's clock buffer; with the spares it reads 2.26% there, and
-VDD 1.99% at bank 3's count macro clock buffer. Both lie under the 3% limit and above the grid's 2% aim. A
-fix at the cause would change the grid near those buffers, and with it every base, each of which then needs
-a full sign-off run again. It was not tried in this release, and the drop stays listed with what is left to
-the top in the integration notes.
+VDD 1.99% at bank 3's count macro clock buffer. Both lie under the 3% limit and above the grid's 2% aim.
+
+We binned the voltage files of sign-off's IR check by 10 um. Over the banks the drop is a bowl of 6 to 9 mV,
+and each macro's clock buffer stands 4 to 7 mV deeper than the cells around it. The buffer sits on the pin
+side of its macro, between the halo and the first core M5 strap. The core straps stop over a macro and its
+halo, so the rails in that strip are fed from one end only, through up to 5 um of M1 and M2 rail (18 nm wide,
+about 28 ohm/um for the pair). A BUFx16f there draws about 37 uW at 1.1 GHz.
+
+The fix costs no track: the macro clock script puts each buffer on the nearest pair of core M5 straps outside
+the halo, found by query, which lengthens the buffer's net to the macro by 2 to 5 um. We built the 1.1 GHz
+base with it in a separate checkout and ran sign-off's power and IR checks alone on it (``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.1 GHz base
+     - VDD drop, worst place
+     - VSS drop, worst place
+     - setup, hold at FF (layout flow)
+   * - as signed off
+     - 1.99%, 13.9 mV, ``u_bank_3.u_count1`` clock buffer
+     - 2.26%, 15.8 mV, ``u_ntf_queue.u_queue1`` clock buffer
+     - +59.8 ps, +8.9 ps
+   * - buffers on the straps
+     - 1.86%, 13.0 mV, clock tree buffer ``clkbuf_2_1__f_core_clk``
+     - 1.81%, 12.7 mV, ``u_bank_2.u_tag1``'s macro supply pin
+     - +70.8 ps, +9.1 ps
+
+The worst VDD place left is a clock tree buffer in the same kind of strip beside ``u_bank_0.u_tag0``. The
+change moves the macro clock buffers of both grades, and every later stage with them, so each of the eight
+configurations would need its layout, its full run and its release run again. Release 1.2 keeps its
+signed-off layouts without it, and the drop stays listed, with what is left to the top in the integration
+notes. The next base takes the change.
 
 What went wrong
 ---------------

@@ -16,14 +16,14 @@ request ports on the west edge, and revision B, with ports 2 and 3 on the north 
 routed base. Release 1.2 adds spare cells to every base and, on each of the four, a metal-only change that
 adds per-port disables to CONTROL (the interface note's Per-port disables), which makes eight configurations.
 
-**Release 1.2 is signed off in full runs but not yet declared.** Each of its eight configurations gave
-SIGNOFF PASS in a full sign-off run on the layouts that commit 273dfdb builds, and every input of those runs
-but the GDS files' time stamps equals that commit's build; the commits after it change only documents and
-records. `signoff run --release`, which declares the release, passed on five of the eight in clean
-checkouts of 273dfdb and 0f89485 inside the project's folder, so that the lock was compared, and has not
-been run on the other three (`acn_eco_metal`, `acn_1100_eco` and `acn_1100_metal`). Release 1.1, declared with `--release` on all
-four of its configurations at commit c832f12, stays the last declared release; checking out c832f12
-rebuilds its layouts. Figures that rest on the macro's typical-only Liberty are estimates. The records are
+**Release 1.2 is signed off and declared.** Each of its eight configurations gave SIGNOFF PASS with the
+release bars (`signoff run --release`) in a clean checkout inside the project's folder, so that the lock was
+compared. Five ran on the build of commit 273dfdb, in checkouts of 273dfdb and 0f89485, and `acn_eco_metal`,
+`acn_1100_eco` and `acn_1100_metal` on a build of commit 9099de0 made from an empty build folder. The commits
+after 273dfdb change only documents and records, so both builds have the same inputs. The second one made the
+committed pictures and feed-point files again byte for byte, and its runs gave the figures of the full runs
+again. Checking out 9099de0 or a later commit rebuilds release 1.2's layouts, and checking out c832f12
+rebuilds release 1.1's. Figures that rest on the macro's typical-only Liberty are estimates. The records are
 [runs/spares.rst](runs/spares.rst) for the bases laid out again, [runs/metal_eco.rst](runs/metal_eco.rst)
 for the metal change, and the earlier ones listed in [runs/](runs/runs.rst).
 
@@ -34,7 +34,7 @@ own checks ran on the same layouts.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** with the release bars | **PASS** with the release bars | **PASS** with the release bars | **PASS** in a full run; the release bars not applied yet | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** with the release bars | **PASS** with the release bars | **PASS** with the release bars | **PASS** with the release bars | sign-off |
 | core_clk setup | 1.0 GHz, or 1.1 GHz for the grade, at SS, 5% OCV, 30 ps uncertainty | +32.8 ps | +19.1 ps | +65.5 ps | +21.5 ps | sign-off |
 | hold | SS and FF, 8 ps uncertainty | +22.5 ps at SS, +8.4 ps at FF (+12.4 ps at TT) | +22.5, +8.4 ps (+12.4 ps at TT) | +25.9 ps at SS, +8.2 ps at FF (+14.8 ps at TT) | +25.9, +8.2 ps (+14.8 ps at TT) | sign-off |
 | cfg_clk | half of core_clk, related | crossings at one core_clk period | same | same | same | sign-off |
@@ -63,7 +63,7 @@ with the patched RTL as the reference.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** with the release bars | **PASS** in a full run; the release bars not applied yet | **PASS** in a full run; the release bars not applied yet | **PASS** with the release bars | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** with the release bars | **PASS** with the release bars | **PASS** with the release bars | **PASS** with the release bars | sign-off |
 | setup at SS, hold at FF, IR | as the start's | +32.8 ps, +9.6 ps (+12.8 ps at TT), VDD 1.71%, VSS 1.84% | +19.4 ps, +9.7 ps (+12.8 ps at TT), VDD 1.71%, VSS 1.84% | +65.0 ps, +8.2 ps (+14.8 ps at TT), VDD 1.99%, VSS 2.26% | +21.5 ps, +8.2 ps (+14.8 ps at TT), VDD 1.99%, VSS 2.26% | sign-off |
 | metal only | no instance added, removed, moved or resized | 50 spares used; 0 cells added, removed, resized or moved, 82 nets routed again | 50 spares; 0 cells changed, 82 nets | 51 spares; 0 cells changed, 84 nets | 51 spares; 0 cells changed, 84 nets | ECO script, sign-off frozen |
 | masks | as few as the change allows | M1 to M7 and their cuts | same | same | same | [runs/metal_eco.rst](runs/metal_eco.rst) |
@@ -76,14 +76,14 @@ with the patched RTL as the reference.
 
 ## Status
 
-Closed in release 1.2 so far:
+Closed in release 1.2:
 - spare cells in every base: 18 islands of 686 cells (90 um2, 1.0% of the cell area) beside the ports, the
   banks' coalescing buffers and update pipelines, the notification queue, the CSR, control and statistics,
   placed by `flow/spares.tcl` from the units' registers, fixed, with gates, buffers and ties dont_touch and
   the flops in their leaf's chain; the plan, with its sizes derived, is in the specification's Spare cells
   section, and our own check holds every final layout to it and refuses a moved or resized spare;
 - the bases and revision B of both grades laid out again with the spares, in the same outline, pins and macro
-  places; all four give SIGNOFF PASS in full runs, three of them with the release bars; release 1.0's hold at TT, open
+  places; all four give SIGNOFF PASS with the release bars; release 1.0's hold at TT, open
   in release 1.1 at +2.9 ps, is now +12.4 ps, and its VSS drop fell from 2.00% to 1.84%; revision B of both
   grades moves or uses no spare;
 - the per-port disables as a patch to copies of the frozen RTL, model and testbench (`eco/`), with six new
@@ -91,21 +91,22 @@ Closed in release 1.2 so far:
 - the metal-only change on all four configurations by one script (`eco/port_disable.tcl`), 50 or 51 spares,
   no instance added, moved or resized (sign-off's frozen check on all four), 0 router violations, its netlist
   proved equal to the patched RTL in two steps by our own proof and by sign-off's equivalence check on all
-  four, the patched bench passing on the changed netlists, SIGNOFF PASS in a full run on each of the four, and
-  the design review's four faults in `doc/design_review.rst`;
+  four, the patched bench passing on the changed netlists, SIGNOFF PASS with the release bars on each of the four,
+  and the design review's four faults in `doc/design_review.rst`;
 - the own checks on all eight layouts (scan shift, four-state reset on the netlist and on the frozen or
   patched RTL, skew, utilization, SLVT share, outline and pins, spares), revision B's clock tree, change count
   and equivalence, each check shown to refuse a bad input on the bases; the hand-off views of all eight.
 
 Open:
-- the declaration of release 1.2: `signoff run --release` on `acn_eco_metal`, `acn_1100_eco` and `acn_1100_metal`. Each run takes 80 to 110
-  minutes, and at most three fit in memory at once (see below), so they have not all run yet;
 - the change reaches every metal mask from M1 to M7: the ~ENABLE nets that it cuts run on M6 and M7, and a
   cheaper insertion that kept M6 and M7 cost the request inputs their setup margin
   ([runs/metal_eco.rst](runs/metal_eco.rst));
 - the grade's drop is VDD 1.99% and VSS 2.26% against the grid's 2% aim (limit 3%), worst at the clock
-  buffers of the queue macro `u_ntf_queue.u_queue1` and of bank 3's count macro; no fix was tried in this
-  release, and the integration notes give what is left to the top;
+  buffers of the queue macro `u_ntf_queue.u_queue1` and of bank 3's count macro, and the integration notes
+  give what is left to the top; the cause is the buffers' place at the end of rails fed from one side, and
+  a fix that costs no track (each buffer on the nearest pair of core straps) gave 1.86% and 1.81% on a
+  build of the 1.1 GHz base outside the release ([runs/spares.rst](runs/spares.rst)); it moves cells of
+  both grades, so it waits for the next base, and release 1.2's layouts do not have it;
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid; only one drawn mutant lands in the per-port
