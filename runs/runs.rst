@@ -304,3 +304,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 13,981 and 14,015
      - Per-port disables by metal change
+   * - 1.1 GHz base with the macro clock buffers on core strap pairs, outside the release
+     - 9099de0 and a change to the macro clock script that is not committed
+     - sign-off's power and IR checks alone, then a full run with ``--record`` (PASS); drops 1.86% and 1.81%
+     - +78.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 14,029
+     - Spare cells in every base, section on the grade's drop

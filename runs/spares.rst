@@ -80,8 +80,8 @@ Revision B's ECO left every spare in place and unused on both grades (the own sp
 counts are 178 of 62,081 placed instances at 1.0 GHz and 166 of 62,128 at 1.1 GHz, where the limits are now
 1,862 and 1,863.
 
-The grade's VSS drop
---------------------
+The grade's drop
+----------------
 
 The grade's VSS drop was 2.16% at the queue macro's clock buffer; with the spares it reads 2.26% there, and
 VDD 1.99% at bank 3's count macro clock buffer. Both lie under the 3% limit and above the grid's 2% aim.
@@ -94,29 +94,37 @@ about 28 ohm/um for the pair). A BUFx16f there draws about 37 uW at 1.1 GHz.
 
 The fix costs no track: the macro clock script puts each buffer on the nearest pair of core M5 straps outside
 the halo, found by query, which lengthens the buffer's net to the macro by 2 to 5 um. We built the 1.1 GHz
-base with it in a separate checkout and ran sign-off's power and IR checks alone on it (``--only power,ir``):
+base with it in a separate checkout at 9099de0, ran sign-off's power and IR checks alone on it
+(``--only power,ir``), and then a full run (``--record``, so that the record check had nothing to compare):
+
+.. code-block:: text
+
+   SIGNOFF PASS acn_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
-   * - 1.1 GHz base
+   * - 1.1 GHz base (sign-off)
      - VDD drop, worst place
      - VSS drop, worst place
-     - setup, hold at FF (layout flow)
-   * - as signed off
+     - setup at SS
+     - hold at SS, TT, FF
+   * - as released
      - 1.99%, 13.9 mV, ``u_bank_3.u_count1`` clock buffer
      - 2.26%, 15.8 mV, ``u_ntf_queue.u_queue1`` clock buffer
-     - +59.8 ps, +8.9 ps
+     - +65.5 ps
+     - +25.9, +14.8, +8.2 ps
    * - buffers on the straps
      - 1.86%, 13.0 mV, clock tree buffer ``clkbuf_2_1__f_core_clk``
      - 1.81%, 12.7 mV, ``u_bank_2.u_tag1``'s macro supply pin
-     - +70.8 ps, +9.1 ps
+     - +78.9 ps
+     - +26.5, +15.1, +8.5 ps
 
 The worst VDD place left is a clock tree buffer in the same kind of strip beside ``u_bank_0.u_tag0``. The
 change moves the macro clock buffers of both grades, and every later stage with them, so each of the eight
 configurations would need its layout, its full run and its release run again. Release 1.2 keeps its
 signed-off layouts without it, and the drop stays listed, with what is left to the top in the integration
-notes. The next base takes the change.
+notes. The change is not in the committed flow, and the next base takes it.
 
 What went wrong
 ---------------

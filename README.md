@@ -104,9 +104,10 @@ Open:
 - the grade's drop is VDD 1.99% and VSS 2.26% against the grid's 2% aim (limit 3%), worst at the clock
   buffers of the queue macro `u_ntf_queue.u_queue1` and of bank 3's count macro, and the integration notes
   give what is left to the top; the cause is the buffers' place at the end of rails fed from one side, and
-  a fix that costs no track (each buffer on the nearest pair of core straps) gave 1.86% and 1.81% on a
-  build of the 1.1 GHz base outside the release ([runs/spares.rst](runs/spares.rst)); it moves cells of
-  both grades, so it waits for the next base, and release 1.2's layouts do not have it;
+  a fix that costs no track (each buffer on the nearest pair of core straps) gave 1.86% and 1.81%, and SIGNOFF
+  PASS in a full run with setup +78.9 ps, on a build of the 1.1 GHz base outside the release
+  ([runs/spares.rst](runs/spares.rst)); it moves cells of both grades, so it waits for the next base, and
+  neither release 1.2's layouts nor the committed flow have it;
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid; only one drawn mutant lands in the per-port
