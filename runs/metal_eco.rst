@@ -267,3 +267,9 @@ inside the project's folder, started 25 minutes apart:
 They gave the figures of their full runs again (setup +19.4, +21.5 and +65.0 ps at SS, hold +9.7, +8.2
 and +8.2 ps at FF) in 57 to 81 minutes, and each held at most 9.6 GB. With these, all eight configurations of
 release 1.2 have passed with the release bars.
+
+On the same build, after the runs, the own checks ran again on all eight layouts (``make own-checks
+own-checks-bad equiv-final``, ``own-checks-revb own-checks-revb-bad`` and the two metal changes' own checks,
+for each grade): every check passed, every check's bad input was refused, and the five equivalence proofs of
+each grade ended EQUIVALENT. The views of both grades' base and revision B were written again, and release
+1.0's passed the port timing check (largest gap 1.2 ps at SS and 0.4 ps at FF).
