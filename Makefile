@@ -19,6 +19,19 @@ CONFIG := $(TOP)_$(GRADE)
 FUNC_SDC := constraints/func_$(GRADE).sdc
 FUNC_REVB_SDC := constraints/func_$(GRADE)_revb.sdc
 endif
+
+# OUTLINE
+# OUTLINE=compact builds the 1.0 GHz base revision in the compact derivative's outline, with its own folders
+# and sign-off configurations. Revision B and the 1.1 GHz grade exist only in the released outline.
+OUTLINE := released
+ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),1000)
+$(error the compact outline is built at GRADE=1000 only)
+endif
+CONFIG := $(TOP)_compact
+else ifneq ($(OUTLINE),released)
+$(error OUTLINE is $(OUTLINE), not released or compact)
+endif
 B ?= build/$(CONFIG)
 ECO := $(B)_revb
 
@@ -55,7 +68,7 @@ DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7* *xp*_ASAP7
 include tools/flow.mk
 
 # Layout stages read these from the environment.
-LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) GRADE=$(GRADE) OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEF=$(MACRO_LEF) SS_LIBS="$(SS_LIBS)" MACRO_LIB=$(MACRO_LIB) \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST) STAGE_DIR=$(B)
 
@@ -195,12 +208,15 @@ early: $(B)/4_dpl.odb
 # The function checks of the sign-off, then the flow through scan stitching with its checks.
 SIGNOFF_CI_OUT := build/signoff/ci-function
 .PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow check-floorplan-bad ci-1100
+ci: ci-function ci-flow check-floorplan-bad ci-1100 ci-compact
 
-# The 1.1 GHz grade has a netlist of its own, so its flow and equivalence run too.
-.PHONY: ci-1100
+# The 1.1 GHz grade has a netlist of its own, so its flow and equivalence run too, and the compact
+# derivative places the base revision's netlist in its own outline.
+.PHONY: ci-1100 ci-compact
 ci-1100:
 	$(MAKE) GRADE=1100 ci-flow
+ci-compact:
+	$(MAKE) OUTLINE=compact ci-flow
 
 # The patched RTL of the per-port disables is judged beside the frozen RTL.
 ci-function: build/port_disable/patched
@@ -268,7 +284,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*
 
 # Feed points of the IR drop, where the block's M7 straps cross the top level's M8 straps of one rail.
 signoff/$(CONFIG).sources.toml: $(B)/final/acn.def scripts/power_sources.py
-	python3 scripts/power_sources.py $< > $@
+	python3 scripts/power_sources.py --outline $(OUTLINE) $< > $@
 
 runs/$(CONFIG)_routed.png: $(B)/final/acn.def flow/picture.tcl
 	@echo "picture: $@"
@@ -334,6 +350,20 @@ signoff: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed
 .PHONY: signoff-1100
 signoff-1100:
 	$(MAKE) GRADE=1100 signoff
+
+# The compact derivative and its metal change, side by side, then their own checks and views.
+.PHONY: signoff-compact signoff-outline
+signoff-compact:
+	$(MAKE) OUTLINE=compact signoff-outline
+
+signoff-outline: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(B)_metal/final/acn.gds \
+    signoff/$(CONFIG)_metal.sources.toml runs/$(notdir $(B))_metal_routed.png $(PD_SYNTH_DIR)/acn.v
+	@status=0; \
+	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-$(CONFIG)-metal || status=1; \
+	    $(MAKE) own-checks own-checks-bad equiv-final || status=1; \
+	    $(MAKE) own-checks-$(CONFIG)-metal || status=1; \
+	    $(MAKE) views-grade check-views check-views-bad || status=1; \
+	    exit $$status
 
 # Revision B's own checks read its final layout in a checks folder of its own.
 OWN_REVB = OWN_DEF=$(ECO)/final/acn.def SKEW_INPUT=$(ECO)/final/acn.def CHECKS_DIR=$(CHECKS_DIR)_revb PIN_REVISION=B

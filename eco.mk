@@ -48,7 +48,7 @@ runs/$(CONFIG)_revb_routed.png: $(ECO)/final/acn.def flow/picture.tcl
 
 # Feed points of the IR drop, as for the base.
 signoff/$(CONFIG)_eco.sources.toml: $(ECO)/final/acn.def scripts/power_sources.py
-	python3 scripts/power_sources.py $< > $@
+	python3 scripts/power_sources.py --outline $(OUTLINE) $< > $@
 
 # EQUIVALENCE
 # The clock tree stage stitches the chains again, so the base's final netlist is proved as well as the
@@ -126,7 +126,8 @@ $(PD_SYNTH_DIR)/eqcheck/pass: private EQUIV_NETLIST = $(PD_SYNTH_DIR)/acn.v
 $(PD_SYNTH_DIR)/eqcheck/pass: private SYNTH_DIR = $(PD_SYNTH_DIR)
 $(PD_SYNTH_DIR)/eqcheck/pass: $(PD_SYNTH_DIR)/acn.v
 
-PD_SYNTH_DIR := $(PD_DIR)/$(CONFIG)
+# The compact derivative shares the 1.0 GHz grade's netlist of the patched RTL.
+PD_SYNTH_DIR := $(PD_DIR)/$(if $(filter compact,$(OUTLINE)),$(TOP),$(CONFIG))
 $(PD_SYNTH_DIR)/synth.sum $(PD_SYNTH_DIR)/acn.v: private SYNTH_DIR = $(PD_SYNTH_DIR)
 PD_RTL := $(addprefix $(PD_DIR)/,$(RTL_FILES))
 $(PD_RTL): $(PD_DIR)/patched
@@ -159,7 +160,7 @@ $(1)_metal/final/acn.gds: $(1)_metal/gds.sum
 	    || { tail -20 $(1)_metal/logs/gds.log; exit 1; }
 
 signoff/$(2)_metal.sources.toml: $(1)_metal/final/acn.def scripts/power_sources.py
-	python3 scripts/power_sources.py $$< > $$@
+	python3 scripts/power_sources.py --outline $(OUTLINE) $$< > $$@
 
 runs/$(notdir $(1))_metal_routed.png: $(1)_metal/final/acn.def flow/picture.tcl
 	@echo "picture: $$@"

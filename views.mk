@@ -69,18 +69,25 @@ $(eval $(call revision_views,$(ECO),$(FUNC_REVB_SDC)))
 $(eval $(call revision_views,$(B)_metal,$(FUNC_SDC)))
 $(eval $(call revision_views,$(ECO)_metal,$(FUNC_REVB_SDC)))
 
-# Every grade's views. The sign-off of a grade builds its own.
+# Every grade's views, and the compact derivative's. The sign-off of a grade or outline builds its own.
 GRADES := 1000 1100
-.PHONY: views views-grade views-base views-revb views-metal
+.PHONY: views views-grade views-base views-revb views-metal views-metal-base
 views:
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade views-grade || exit 1; done
+	@$(MAKE) --no-print-directory OUTLINE=compact views-grade
+ifeq ($(OUTLINE),compact)
+views-grade: views-base views-metal-base
+else
 views-grade: views-base views-revb views-metal
+endif
 views-base: $(addprefix $(B)/views/,$(VIEW_FILES))
 	@ls -l $(B)/views
 views-revb: $(addprefix $(ECO)/views/,$(VIEW_FILES))
 	@ls -l $(ECO)/views
-views-metal: $(addprefix $(B)_metal/views/,$(VIEW_FILES)) $(addprefix $(ECO)_metal/views/,$(VIEW_FILES))
-	@ls -l $(B)_metal/views $(ECO)_metal/views
+views-metal: views-metal-base $(addprefix $(ECO)_metal/views/,$(VIEW_FILES))
+	@ls -l $(ECO)_metal/views
+views-metal-base: $(addprefix $(B)_metal/views/,$(VIEW_FILES))
+	@ls -l $(B)_metal/views
 
 # PORT TIMING OF THE VIEWS
 # Each revision's SS and FF view is read at a one-instance top with the port budgets and compared with the
@@ -115,9 +122,16 @@ endef
 port_inputs = scripts/check_port_timing.tcl $(VIEW_HOOK) $(foreach folder,$(1),$(addprefix $(folder)/,final/acn.def \
     views/acn.lef views/acn.spef views/acn_liberty.sdc $(foreach corner,$(PORT_CORNERS),views/acn_$(corner).lib)))
 
+# The compact derivative has no revision B.
+ifeq ($(OUTLINE),compact)
+PORT_FOLDERS := $(B)
+else
+PORT_FOLDERS := $(B) $(ECO)
+endif
+
 .PHONY: check-port-timing check-port-timing-bad
-check-port-timing: $(call port_inputs,$(B) $(ECO))
-	$(foreach folder,$(B) $(ECO),$(foreach corner,$(PORT_CORNERS),$(call port_check,$(folder),$(corner))))
+check-port-timing: $(call port_inputs,$(PORT_FOLDERS))
+	$(foreach folder,$(PORT_FOLDERS),$(foreach corner,$(PORT_CORNERS),$(call port_check,$(folder),$(corner))))
 
 # A view with one arc 5 ps late, and the fast view read against the slow corner's figures.
 check-port-timing-bad: $(call port_inputs,$(B)) scripts/view_fault.py
@@ -131,15 +145,23 @@ check-port-timing-bad: $(call port_inputs,$(B)) scripts/view_fault.py
 
 # PIN TABLES
 # The interface note's pin tables against the pin maps, the base revision first.
-.PHONY: check-pin-table check-pin-table-bad
-check-pin-table: doc/interface.rst $(B)/views/acn_pins.tsv $(ECO)/views/acn_pins.tsv scripts/check_pin_table.py
-	@python3 scripts/check_pin_table.py doc/interface.rst $(B)/views/acn_pins.tsv $(ECO)/views/acn_pins.tsv
+ifeq ($(OUTLINE),compact)
+PIN_TABLE = --columns "compact derivative" $(1)
+PIN_TABLE_COLUMN := compact derivative
+else
+PIN_TABLE = $(1) $(ECO)/views/acn_pins.tsv
+PIN_TABLE_COLUMN := base revision
+endif
 
-check-pin-table-bad: $(B)/views/acn_pins.tsv $(ECO)/views/acn_pins.tsv scripts/view_fault.py
+.PHONY: check-pin-table check-pin-table-bad
+check-pin-table: doc/interface.rst $(addsuffix /views/acn_pins.tsv,$(PORT_FOLDERS)) scripts/check_pin_table.py
+	@python3 scripts/check_pin_table.py doc/interface.rst $(call PIN_TABLE,$(B)/views/acn_pins.tsv)
+
+check-pin-table-bad: $(addsuffix /views/acn_pins.tsv,$(PORT_FOLDERS)) scripts/view_fault.py
 	@mkdir -p $(B)/views/bad
 	@python3 scripts/view_fault.py swap-pins $(B)/views/acn_pins.tsv $(B)/views/bad/acn_pins_swapped.tsv
-	$(call refused,python3 scripts/check_pin_table.py doc/interface.rst $(B)/views/bad/acn_pins_swapped.tsv \
-	    $(ECO)/views/acn_pins.tsv,$(B)/views/bad/pin_table.log,FAIL +pin table: base revision)
+	$(call refused,python3 scripts/check_pin_table.py doc/interface.rst \
+	    $(call PIN_TABLE,$(B)/views/bad/acn_pins_swapped.tsv),$(B)/views/bad/pin_table.log,FAIL +pin table: $(PIN_TABLE_COLUMN))
 
 .PHONY: check-views check-views-bad
 check-views: check-port-timing check-pin-table

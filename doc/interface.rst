@@ -447,7 +447,8 @@ leaves the east edge south of the queue macros, and ``core_clk`` enters at the c
 between the write and read halves of the AXI4-Lite port. Pins are listed from south to north on the west and
 east edges, and from west to east on the north and south edges. A range such as ``req0_data[0]`` to
 ``req0_data[63]`` runs in index order. The pin map delivered with each revision's views gives the layer and
-position of every pin.
+position of every pin. The compact derivative keeps the base revision's edges and order, with each port's
+pins spread over its narrower stripe.
 
 .. list-table::
    :header-rows: 1
@@ -455,18 +456,22 @@ position of every pin.
    * - edge
      - base revision
      - revision B
+     - compact derivative
    * - west
      - ``req0_valid``, ``req0_ready``, ``req0_data[0]`` to ``req0_data[63]``, ``req1_valid``, ``req1_ready``,
        ``req1_data[0]`` to ``req1_data[63]``, ``req2_valid``, ``req2_ready``, ``req2_data[0]`` to
        ``req2_data[63]``, ``req3_valid``, ``req3_ready``, ``req3_data[0]`` to ``req3_data[63]``
      - ``req0_valid``, ``req0_ready``, ``req0_data[0]`` to ``req0_data[63]``, ``req1_valid``, ``req1_ready``,
        ``req1_data[0]`` to ``req1_data[63]``
+     - as in the base revision
    * - north
      - none
      - ``req2_valid``, ``req2_ready``, ``req2_data[0]`` to ``req2_data[63]``, ``req3_valid``, ``req3_ready``,
        ``req3_data[0]`` to ``req3_data[63]``
+     - as in the base revision
    * - east
      - ``ntf_valid``, ``ntf_ready``, ``ntf_data[0]`` to ``ntf_data[63]``
+     - as in the base revision
      - as in the base revision
    * - south
      - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``core_rst_n``, ``axil_awvalid``, ``axil_awaddr[0]`` to
@@ -476,4 +481,5 @@ position of every pin.
        ``axil_araddr[0]`` to ``axil_araddr[11]``, ``axil_rready``, ``axil_arready``, ``axil_rvalid``,
        ``axil_rdata[0]`` to ``axil_rdata[31]``, ``axil_rresp[0]`` to ``axil_rresp[1]``, ``scan_out[0]`` to
        ``scan_out[15]``
+     - as in the base revision
      - as in the base revision

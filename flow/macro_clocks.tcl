@@ -51,18 +51,81 @@ proc macro_pin_arrival {inst corner} {
     mean $times
 }
 
+# Core M5 strap pairs as {x centre, y low, y high}: a VDD and a VSS strap of the core grid side by side.
+# The macro grid's own straps are wider and are left out.
+proc core_strap_pairs {} {
+    global dbu
+    set block [ord::get_db_block]
+    set straps [dict create VDD {} VSS {}]
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box getDX] > round(0.2 * $dbu) || [$box getDY] <= [$box getDX]} continue
+                dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set pairs {}
+    foreach vdd [dict get $straps VDD] {
+        lassign $vdd x y0 y1
+        foreach vss [dict get $straps VSS] {
+            lassign $vss other low high
+            if {abs($other - $x) < round(0.3 * $dbu) && $low < $y1 && $high > $y0} {
+                lappend pairs [list [expr {($x + $other) / 2}] [expr {max($y0, $low)}] [expr {min($y1, $high)}]]
+            }
+        }
+    }
+    return $pairs
+}
+
+# The centre of the nearest strap pair beyond the halo on the pin side of a macro, at the height of its
+# clock pin.
+proc strap_pair_beside {inst pin_y pairs} {
+    global dbu macro_halo
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set best ""
+    foreach pair $pairs {
+        lassign $pair x y0 y1
+        if {$pin_y < $y0 || $pin_y > $y1} continue
+        if {[$inst getOrient] eq "MY"} {
+            set distance [expr {$x - [$box xMax] - $halo}]
+        } else {
+            set distance [expr {[$box xMin] - $halo - $x}]
+        }
+        if {$distance > 0 && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $x]
+        }
+    }
+    if {$best eq ""} {
+        error "no core strap pair beside [$inst getName] at y [expr {double($pin_y) / $dbu}] um"
+    }
+    lindex $best 1
+}
+
 set register_mean [mean_arrival [register_clock_pins core_clk] slow]
 set target [expr {$register_mean - $macro_clock_lead}]
 set taps [tree_taps [$block findNet core_clk] slow]
 puts [format "macro clocks: register mean %.1f ps, macro target %.1f ps, %d taps" $register_mean $target [llength $taps]]
 
 set tap_uses [dict create]
+if {$macro_clock_on_straps} {
+    set strap_pairs [core_strap_pairs]
+}
 foreach inst $macro_insts {
     set first [$inst findITerm [lindex $macro_clock_pins 0]]
     lassign [iterm_centre $first] pin_x pin_y
     set box [$inst getBBox]
     set halo [expr {round(($macro_halo + 0.6) * $dbu)}]
     set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $halo : [$box xMin] - $halo - round(1.0 * $dbu)}]
+
+    # Between the halo and the first strap the rails are fed from one end only, and the buffer's current
+    # dropped up to 7 mV more there than on the straps.
+    if {$macro_clock_on_straps} {
+        set buffer_width [[[ord::get_db] findMaster [lindex $macro_clock_buffers 0]] getWidth]
+        set x [expr {[strap_pair_beside $inst $pin_y $strap_pairs] - $buffer_width / 2}]
+    }
 
     # Taps near by, with the distance to the buffer's place.
     set near {}

@@ -22,7 +22,11 @@ set stripe_height [expr {($die_height - $control_band) / $bank_count}]
 
 # Two logic channels of equal width lie between T0 and C0 and between T1 and C1. C0 and T1 stand back to
 # back, one grid step apart at most.
+if {[info exists loop_channel]} {
+    set coalesce_width [expr {$stripe_east - $stripe_west - 4 * $macro_width - 2 * $loop_channel}]
+}
 set channel [expr {($stripe_east - $stripe_west - $coalesce_width - 4 * $macro_width) / 2}]
+puts [format "stripes: coalescing area %.2f um, loop channels %.2f um" $coalesce_width $channel]
 set macro_step [expr {ceil($macro_width / $x_grid) * $x_grid}]
 set c0_x [snap [expr {$stripe_west + $coalesce_width + $macro_width + $channel}] $x_grid]
 set role_x [dict create \
@@ -68,5 +72,7 @@ foreach inst [concat {*}[dict values [dict map {bank roles} $banks {dict values 
 
 # Revision B brings ports 2 and 3 in along the west half of the north edge. A thinly filled strip there
 # leaves rows for the input buffers that its ECO will add.
-create_blockage -region [list $core_margin [expr {$die_height - $core_margin - $eco_strip_height}] \
-    [expr {$die_width / 2}] [expr {$die_height - $core_margin}]] -max_density $eco_strip_density
+if {$eco_strip_height > 0} {
+    create_blockage -region [list $core_margin [expr {$die_height - $core_margin - $eco_strip_height}] \
+        [expr {$die_width / 2}] [expr {$die_height - $core_margin}]] -max_density $eco_strip_density
+}

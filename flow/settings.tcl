@@ -65,3 +65,25 @@ set scan_master_pattern {^SDF[HL]x}
 set scan_walk_row 5.4                    ;# um, height of the rows that a chain walks in turn
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# COMPACT OUTLINE
+# OUTLINE=compact builds the base revision in the smallest outline that we expect to close, at 64%. The
+# width that it loses comes out of the coalescing area, so that each loop channel keeps the released width
+# for the loop logic and its spare island. No revision B is made from it, so its north edge keeps no strip.
+# Each macro clock buffer stands on a pair of core M5 straps, where the rails are fed from both sides.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
+set utilization_floor 0.555              ;# die cost: at most half a point below the target
+set utilization_ceiling 0.58             ;# two points above it, where routing starts to crowd
+set loop_channel_floor 15.5              ;# um, two halos, the pin keep-out and a spare island's room
+set macro_clock_on_straps 0
+if {$outline eq "compact"} {
+    set layout_utilization 0.64
+    set placed_utilization_target 0.62
+    set utilization_floor 0.635
+    set utilization_ceiling 0.66
+    set loop_channel 16.8                ;# um, as in the released outline
+    set eco_strip_height 0
+    set macro_clock_on_straps 1
+} elseif {$outline ne "released"} {
+    error "OUTLINE is $outline, not released or compact"
+}

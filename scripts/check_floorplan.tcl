@@ -90,6 +90,19 @@ foreach inst [concat {*}[dict values [dict map {bank roles} $banks {dict values 
         lappend wrong "[$inst getName] is off the manufacturing grid"
     }
 }
+# Each loop channel, between T0 and C0 and between T1 and C1, keeps room for the loop logic and its spares.
+set narrowest ""
+dict for {bank roles} $banks {
+    foreach {west east} {T0 C0 T1 C1} {
+        set channel [um [expr {[[[dict get $roles $east] getBBox] xMin] - [[[dict get $roles $west] getBBox] xMax]}]]
+        if {$narrowest eq "" || $channel < $narrowest} {
+            set narrowest $channel
+        }
+    }
+}
+judge channels [expr {$narrowest >= $loop_channel_floor}] \
+    [format "narrowest loop channel %.2f um (at least %.1f um)" $narrowest $loop_channel_floor]
+
 judge macros [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : "18 upright, on the grid, pins facing their logic"}]
 
 # KEEP-OUTS

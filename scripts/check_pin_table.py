@@ -71,18 +71,26 @@ def read_map(path):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("note")
 parser.add_argument("maps", nargs="+", help="one pin map a revision, in the order of the table's columns")
+parser.add_argument("--columns", help="the table's columns that the maps stand for, by header, comma-separated; "
+                    "every column by default")
 arguments = parser.parse_args()
 
 rows = table_rows(arguments.note)
 header, body = rows[0], rows[1:]
 revisions = header[1:]
+if arguments.columns:
+    revisions = arguments.columns.split(",")
+    missing = [revision for revision in revisions if revision not in header[1:]]
+    if missing:
+        fail(f"the table has columns {header}, not {', '.join(missing)}")
 if header[0] != "edge" or len(revisions) != len(arguments.maps):
-    fail(f"the table has columns {header}, and {len(arguments.maps)} pin maps were given")
+    fail(f"the table has columns {header}, and {len(arguments.maps)} pin maps were given for {revisions}")
 if sorted(row[0] for row in body) != sorted(EDGES) or any(len(row) != len(header) for row in body):
     fail(f"the table's rows are {[row[:1] for row in body]}, one for each of {', '.join(EDGES)} expected")
 
 failed = False
-for column, (revision, path) in enumerate(zip(revisions, arguments.maps), 1):
+for revision, path in zip(revisions, arguments.maps):
+    column = header.index(revision)
     placed = read_map(path)
     listed = {}
     for row in body:

@@ -7,8 +7,6 @@ read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set utilization_floor 0.555             ;# die cost: at most half a point below the target
-set utilization_ceiling 0.58            ;# two points above it, where routing starts to crowd
 
 # AREAS
 # Fill and decap cells do not count, as sign-off counts cells, taps and macros.

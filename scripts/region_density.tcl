@@ -17,9 +17,15 @@ set stripe [expr {($height - $control_band) / $bank_count}]
 set regions [list control 0 0 $width $control_band \
     ports 0 $control_band $port_column $height \
     notification [expr {$width - $notification_column}] $control_band $width $height]
+# Each stripe splits at the west edge of its first macro into the coalescing area and the macro span, which
+# holds the loop channels.
+source flow/macro_roles.tcl
+lassign [macro_roles] banks queue
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     set y0 [expr {$control_band + $bank * $stripe}]
-    lappend regions stripe_$bank $port_column $y0 [expr {$width - $notification_column}] [expr {$y0 + $stripe}]
+    set split [expr {double([[[dict get $banks $bank T0] getBBox] xMin]) / $dbu}]
+    lappend regions coalesce_$bank $port_column $y0 $split [expr {$y0 + $stripe}]
+    lappend regions macros_$bank $split $y0 [expr {$width - $notification_column}] [expr {$y0 + $stripe}]
 }
 
 proc overlap {a0 a1 b0 b1} {
