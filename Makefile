@@ -174,6 +174,20 @@ runs/acn_placed.png: $(B)/4_dpl.odb flow/picture.tcl
 .PHONY: picture
 picture: runs/acn_placed.png
 
+# REGION FILL AND ROUTING DEMAND
+# Cell fill of each region at placement, and global-route demand over track supply in each region, on the
+# placed design routed for the purpose and on the global route stage's own guides.
+$(B)/reports/guides_%.txt: $(B)/%.odb scripts/route_guides.tcl
+	@$(LAYOUT_ENV) GUIDE_DB=$< GUIDE_OUT=$@ GUIDE_ROUTE=$(if $(filter 4_dpl,$*),1,0) $(PNR_CMD) scripts/route_guides.tcl \
+	    > $(B)/logs/guides_$*.log 2>&1 || { tail -20 $(B)/logs/guides_$*.log; exit 1; }
+
+.PHONY: regions
+regions: $(B)/4_dpl.odb $(B)/reports/guides_4_dpl.txt $(B)/reports/guides_6_grt.txt scripts/region_density.tcl scripts/guide_usage.py
+	@$(LAYOUT_ENV) CHECK_DEF=$(B)/4_dpl.def $(CHECK_CMD) scripts/region_density.tcl 2>&1 | grep -E ' um2 ' \
+	    | tee $(B)/reports/region_fill.txt
+	@for stage in 4_dpl 6_grt; do echo "routing demand, $$stage"; \
+	    python3 scripts/guide_usage.py $(B)/reports/guides_$$stage.txt $(B)/$$stage.def; done | tee $(B)/reports/region_demand.txt
+
 # EQUIVALENCE
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
@@ -192,12 +206,19 @@ $(B)/bad/4_dpl_flipped.def: $(B)/4_dpl.odb scripts/flip_macro.py
 	python3 scripts/flip_macro.py $(B)/4_dpl.def $@
 
 .PHONY: check-floorplan-bad
-check-floorplan-bad: $(B)/bad/4_dpl_flipped.def scripts/check_floorplan.tcl
+check-floorplan-bad: $(B)/bad/4_dpl_flipped.def $(B)/bad/4_dpl_narrow.def scripts/check_floorplan.tcl
 	@if $(LAYOUT_ENV) CHECK_DEF=$< $(CHECK_CMD) scripts/check_floorplan.tcl > $(B)/bad/check.log 2>&1; then \
 	    echo "the check passed a flipped macro"; exit 1; \
 	else \
 	    grep "^FAIL  macros" $(B)/bad/check.log; echo "the check refused the flipped macro, as it must"; \
 	fi
+	$(call refused,$(LAYOUT_ENV) CHECK_DEF=$(B)/bad/4_dpl_narrow.def $(CHECK_CMD) scripts/check_floorplan.tcl,\
+	    $(B)/bad/narrow.log,FAIL +channels)
+
+# A copy with bank 0's count macro moved into its loop channel.
+$(B)/bad/4_dpl_narrow.def: $(B)/4_dpl.odb scripts/narrow_channel.py
+	@mkdir -p $(@D)
+	python3 scripts/narrow_channel.py $(B)/4_dpl.def $@
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -360,7 +381,7 @@ signoff-outline: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG
     signoff/$(CONFIG)_metal.sources.toml runs/$(notdir $(B))_metal_routed.png $(PD_SYNTH_DIR)/acn.v
 	@status=0; \
 	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-$(CONFIG)-metal || status=1; \
-	    $(MAKE) own-checks own-checks-bad equiv-final || status=1; \
+	    $(MAKE) own-checks own-checks-bad equiv-final check-sources-bad check-floorplan-bad || status=1; \
 	    $(MAKE) own-checks-$(CONFIG)-metal || status=1; \
 	    $(MAKE) views-grade check-views check-views-bad || status=1; \
 	    exit $$status

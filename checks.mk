@@ -170,6 +170,13 @@ check-spares-bad: scripts/check_spares.py scripts/eco_fault.py
 	$(call refused,python3 scripts/check_spares.py $(SPARE_PLAN) $(CHECKS_DIR)/bad/spares.def,\
 	    $(CHECKS_DIR)/bad/spares.log,FAIL +spares: 2 faults)
 
+# FEED POINTS
+# The released M8 phase on the compact die leaves VSS a row short, which the feed-point script must refuse.
+.PHONY: check-sources-bad
+check-sources-bad: scripts/power_sources.py
+	$(call refused,python3 scripts/power_sources.py --outline released $(OWN_DEF),$(CHECKS_DIR)/bad/sources.log,\
+	    rows over the 189.0 um die)
+
 # ALL
 .PHONY: own-checks own-checks-bad
 own-checks: check-scan check-reset-x check-slvt check-util check-outline check-spares

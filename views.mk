@@ -149,7 +149,7 @@ ifeq ($(OUTLINE),compact)
 PIN_TABLE = --columns "compact derivative" $(1)
 PIN_TABLE_COLUMN := compact derivative
 else
-PIN_TABLE = $(1) $(ECO)/views/acn_pins.tsv
+PIN_TABLE = --columns "base revision,revision B" $(1) $(ECO)/views/acn_pins.tsv
 PIN_TABLE_COLUMN := base revision
 endif
 
