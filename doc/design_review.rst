@@ -112,3 +112,36 @@ changes and the budgets, and found four faults. Each was fixed in the plan, and 
      - low
      - The CSR and port islands carry BUFx4, and the nets are budgeted as buffered at the CSR and at each port island that they pass.
      - the electrical and timing checks of each changed configuration, and the ECO's report of the new paths
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+The plan's section on the compact derivative was reviewed once, by a review that had only the requirements,
+the plan and the design as built. It worked the outline, the floorplan, the power grid, the spares and the
+released configurations against the budgets, and found four faults. Each was fixed in the plan, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At the released M8 phase (VDD at y = 10 + 40k, VSS at 30 + 40k) the VSS row at 190 um lies outside the 189 um die. VSS keeps four rows and 84 feed points instead of 115, and bank 3's macros (y = 151 to 185) stand north of the last VSS row, which puts the VSS drop at 2.3 to 3.3% by a strap estimate.
+     - high
+     - The compact slot is placed with VDD at y = 2 + 40k and VSS at 22 + 40k, five rows each, stated as a placement rule in the integration notes. The feed-point script takes the phase from the outline and stops when the rails get different numbers of rows. Sign-off's power and IR checks ran alone on the first routed compact layout.
+     - the IR check of ``acn_compact`` and ``acn_compact_metal``; the feed-point script refuses the released phase on the compact DEF (``make OUTLINE=compact check-sources-bad``)
+   * - With the coalescing area kept at 30 um, the 8.2 um come out of the two loop channels (16.7 to 12.4 um). After the halos and the pin keep-out 1.6 um of full rows remain against a 4.7 um island, so the spare script finds no window, and the loop logic's room falls from 343 to 198 um2.
+     - medium
+     - Each loop channel keeps its released width and the cut comes out of the coalescing area. The floorplan check holds each channel to at least 15.5 um.
+     - the spare placement stage and the spare check on the compact layout, its placed slack at SS, and the floorplan check (refuses a macro moved into its channel)
+   * - The utilization check holds every layout to 55.5% to 58%, so the script must change for the compact layout, and the released configurations' own-check results would come from a script that no longer exists.
+     - low
+     - The range is a setting of each outline (55.5% to 58% released, 63.5% to 66% compact), and our own checks run again on all ten layouts. The released configurations are not signed off again, because their layouts are shown unchanged by checksum.
+     - the checksum comparison of the released builds before and after the change, and the own checks of release 1.3
+   * - The plan gave gaps of about 10.1 um between stripes, but the macros snap to the 2.16 um row grid, so the gaps are 9.6, 9.6 and 11.8 um, with 3.7 um north of bank 3.
+     - low
+     - The plan gives the snapped figures, and the flow derives the gaps from the snapped places.
+     - global route of the compact layout (no overflow, no congestion report)

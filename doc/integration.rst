@@ -243,3 +243,37 @@ metal alone (the interface note's Per-port disables). The changed form has the s
 tree and base layers, so a top can take either in the same slot, and its views replace the unchanged
 form's. A driver that writes CONTROL as a full word keeps every port counting on both forms. The change uses
 spare cells that every base carries (686 of them in 18 islands), which stay unused in the unchanged form.
+
+Compact derivative
+------------------
+
+The compact derivative is the 1.0 GHz base revision in a smaller slot, with the same pins, edges, pin order,
+budgets, latency, 16 scan chains and spare plan. It is delivered as built and with the per-port disables made in
+metal alone, as for the released base. Revision B and the 1.1 GHz grade exist only in the released slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released slot
+     - compact slot
+   * - die
+     - 125.06 x 201.96 um, 25,258 um2
+     - 116.86 x 189.00 um, 22,086 um2
+   * - request port P on the west edge
+     - within y = 14 + 46.99P to 60.99 + 46.99P um
+     - within y = 14 + 43.75P to 57.75 + 43.75P um
+   * - top's M8 pairs, in the block's coordinates
+     - VDD at y = 10 + 40k um, VSS at y = 30 + 40k um
+     - VDD at y = 2 + 40k um, VSS at y = 22 + 40k um
+   * - feed points of the drop analysis
+     - 115 VDD, 115 VSS
+     - 105 VDD, 110 VSS
+   * - views
+     - ``build/acn/views``, ``build/acn_metal/views``
+     - ``build/acn_compact/views``, ``build/acn_compact_metal/views``
+
+The top must place the compact slot so that its M8 pairs fall at the compact phase above. At the released
+phase the VSS row at 190 um would lie outside the die, VSS would keep four rows instead of five, and the
+block's drop analysis would no longer hold. The pin map delivered with the compact views gives each pin's
+place, and the chain order is that of the compact build's own clock tree stage.

@@ -657,6 +657,96 @@ its start. The changed configurations are ``signoff/acn_metal.toml`` and ``acn_e
 and ``acn_1100_metal.toml`` and ``acn_1100_eco_metal.toml`` at 1.1 GHz, each with the limits of its start.
 Equivalence is proved against the patched RTL's own synthesis.
 
+Compact derivative
+------------------
+
+The block repeats 16 times, so its die area counts 16 times. The released outline was sized for 56%, and its
+regions were only 38 to 49% full at placement. The compact derivative builds the 1.0 GHz base revision in a
+smaller outline at 64%, from the same RTL (``COALESCE_ENTRIES`` = 9), netlist, constraints, bench, model, pin
+edges, aspect and spare plan. Revision B and the 1.1 GHz grade are built only in the released outline.
+``OUTLINE=compact`` on a make command builds it in ``build/acn_compact``, with the sign-off configurations
+``acn_compact`` and ``acn_compact_metal``.
+
+The flow derives the outline as for the released one, from the synthesized netlist, with only the
+utilization changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released
+     - compact
+   * - scan cells after 10.2% growth, taps and macros
+     - 13,957 um2
+     - 13,957 um2
+   * - utilization after routing
+     - 56%
+     - 64%
+   * - core area
+     - 24,923 um2
+     - 21,808 um2
+   * - core height, rounded up to 2.16 um
+     - 200.88 um
+     - 187.92 um
+   * - core width, rounded down to 0.432 um
+     - 123.98 um
+     - 115.78 um
+   * - die, with 0.54 um margins
+     - 125.06 x 201.96 um, 25,258 um2, 1.615:1
+     - 116.86 x 189.00 um, 22,086 um2, 1.617:1
+   * - bank stripe pitch
+     - 46.99 um
+     - 43.75 um
+   * - coalescing area, west of T0
+     - 30.2 um
+     - 22.0 um
+   * - loop channels, T0 to C0 and T1 to C1, after snapping
+     - 16.70 and 16.26 um
+     - 16.70 and 16.26 um
+   * - gaps between the macros of neighbouring stripes, after snapping
+     - 13.4 um
+     - 9.6, 9.6 and 11.8 um, 3.7 um north of bank 3
+   * - revision B strip on the north edge
+     - 5.4 um tall
+     - none
+
+The 8.2 um of width come out of the coalescing area, whose fill at placement was the highest of the stripe
+(49%). The loop channels keep their width, because each holds two 1.08 um halos, the 4.32 um pin keep-out,
+the loop logic and a spare island of 4.7 um. Taking the cut from the channels would leave 1.6 um of full
+rows between the keep-outs, where no island fits. The floorplan check holds each channel to at least 15.5 um.
+The macros snap to the row grid, so the gaps between stripes follow from their places. The regions keep the
+data flow of the released floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - port column
+     - 0 to 10
+     - 14 to 189
+   * - bank stripe P
+     - 10 to 98.9
+     - 14 + 43.75P to 57.75 + 43.75P
+   * - notification column
+     - 98.9 to 116.9
+     - 14 to 189
+   * - control band
+     - 0 to 116.9
+     - 0 to 14
+
+Pins keep the base revision's edges and order, with each port's 66 pins spread over its 43.75 um stripe.
+
+The grid keeps its layers, widths and pitches. The compact slot is placed in the top so that the top's M8
+pairs fall at VDD y = 2 + 40k um and VSS y = 22 + 40k um from the block's origin. At the released phase the
+VSS row at 190 um would fall outside the 189 um die, and VSS would keep four rows over bank 3's macros
+instead of five. The feed-point script takes the phase from the outline and stops if the rails would get
+different numbers of rows. Each macro's clock buffer stands on the nearest pair of core M5 straps beyond
+the halo on the pin side, because between the halo and the first strap the rails are fed from one end only.
+The clock tree, the spare plan and the metal change of the per-port disables are those of the base revision,
+made by the same scripts.
+
 Verification
 ------------
 
