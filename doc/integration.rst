@@ -124,8 +124,8 @@ count macro ``u_bank_3.u_count1``, and 2.26% on VSS, worst at the clock buffer o
 3% limit left for its own M8 and M9 on VSS, and 1.01% on VDD. Both peaks lie at macro clock buffers that stand between a
 macro's halo and the first core M5 strap, where the rails are fed from one side only. A build of the 1.1 GHz
 base with each of those buffers on the nearest strap pair read 1.86% on VDD and 1.81% on VSS, but that change
-is not in release 1.2's layouts. The metal change of the per-port disables leaves
-the grid as it is.
+is not in release 1.2's layouts. The compact derivative has it from the start, and drops 1.11% on VDD and
+1.67% on VSS in its own slot's M8 phase. The metal change of the per-port disables leaves the grid as it is.
 
 Scan
 ----

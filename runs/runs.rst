@@ -314,3 +314,23 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,029
      - Spare cells in every base, section on the grade's drop
+   * - compact derivative at 64%, first trial: IR check alone
+     - c475b57
+     - routed, sign-off's power and IR checks alone (PASS); drops 1.11% and 1.67%
+     - +61.6 (flow)
+     - 0
+     - +8.2 (flow, FF)
+     - 0
+     - 0
+     - 14,000
+     - Compact derivative at 64%
+   * - compact derivative and its metal change, full runs
+     - c475b57
+     - full runs with ``--record`` of ``acn_compact`` and ``acn_compact_metal`` (PASS, both)
+     - +72.6 (base), +72.6 (change)
+     - 0
+     - +6.9 (base, FF), +8.2 (change, FF)
+     - 0
+     - 0
+     - 14,000
+     - Compact derivative at 64%

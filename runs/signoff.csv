@@ -75,6 +75,36 @@ acn_1100_metal,setup_slack_ns,0.065021
 acn_1100_metal,synth_cells,47535
 acn_1100_metal,timed_endpoints,48918
 acn_1100_metal,wire_length_um,465305
+acn_compact,bench_latency_cycles,9
+acn_compact,bench_notifications_per_cycle,1
+acn_compact,bench_updates_per_cycle,4
+acn_compact,cell_area_um2,8792.06
+acn_compact,core_area_um2,21756.6
+acn_compact,die_area_um2,22085.8
+acn_compact,excepted_endpoints,0
+acn_compact,exceptions,2
+acn_compact,hold_slack_ns,0.006938
+acn_compact,period_ns,1
+acn_compact,power_mw,169.253
+acn_compact,setup_slack_ns,0.072596
+acn_compact,synth_cells,47528
+acn_compact,timed_endpoints,48910
+acn_compact,wire_length_um,437498
+acn_compact_metal,bench_latency_cycles,9
+acn_compact_metal,bench_notifications_per_cycle,1
+acn_compact_metal,bench_updates_per_cycle,4
+acn_compact_metal,cell_area_um2,8792.06
+acn_compact_metal,core_area_um2,21756.6
+acn_compact_metal,die_area_um2,22085.8
+acn_compact_metal,excepted_endpoints,0
+acn_compact_metal,exceptions,2
+acn_compact_metal,hold_slack_ns,0.007929
+acn_compact_metal,period_ns,1
+acn_compact_metal,power_mw,169.254
+acn_compact_metal,setup_slack_ns,0.072588
+acn_compact_metal,synth_cells,47383
+acn_compact_metal,timed_endpoints,48918
+acn_compact_metal,wire_length_um,439110
 acn_eco,bench_latency_cycles,9
 acn_eco,bench_notifications_per_cycle,1
 acn_eco,bench_updates_per_cycle,4

@@ -15,6 +15,8 @@ Release 1.0 (1.0 GHz) and the 1.1 GHz speed grade each have two configurations: 
 request ports on the west edge, and revision B, with ports 2 and 3 on the north edge, made by ECO on the
 routed base. Release 1.2 adds spare cells to every base and, on each of the four, a metal-only change that
 adds per-port disables to CONTROL (the interface note's Per-port disables), which makes eight configurations.
+Release 1.3 adds a compact derivative of the 1.0 GHz base in a smaller outline at 64% (die 22,086 um2, 12.6%
+below the released 25,258 um2), with its metal change: `acn_compact` and `acn_compact_metal`.
 
 **Release 1.2 is signed off and declared.** Each of its eight configurations gave SIGNOFF PASS with the
 release bars (`signoff run --release`) in a clean checkout inside the project's folder, so that the lock was
@@ -74,7 +76,44 @@ with the patched RTL as the reference.
 | coverage, mutants | as the base | 100%, 100%; 100%, 90% | same RTL | same | same | sign-off |
 | own checks | scan, reset, skew, utilization, SLVT, pins, spares | pass | pass | pass | pass | own checks |
 
+The compact derivative, from full sign-off runs (SS, 0.63 V, 100 C for setup) at commit c475b57 with the
+configurations of the commit after it, and own checks on the same layouts
+([runs/compact.rst](runs/compact.rst)). Its targets are the base revision's, with the die goal of its own.
+
+<img src="runs/acn_compact_routed.png" alt="compact routed layout" width="160">
+
+| target | requirement | compact base | compact base with the metal change | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **PASS** in a full run | **PASS** in a full run | sign-off |
+| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +72.6 ps | +72.6 ps | sign-off |
+| hold | SS and FF, 8 ps uncertainty | +12.8 ps at SS, +6.9 ps at FF (+8.1 ps at TT) | +12.5 ps at SS, +8.2 ps at FF (+7.9 ps at TT) | sign-off |
+| port budgets, shift mode, cfg_clk | as the base revision | met | met | sign-off |
+| die | at most 22,200 um2 | 116.86 x 189.00 um, 22,086 um2 | same | sign-off goal |
+| utilization | 63.5% to 66% for the compact outline | 64.3% (spares 90.0 um2 of it) | 64.3% | own check |
+| outline, pin sides | 1.6:1, long side north-south; base revision's edges and order | 1.617:1; 264 west, 66 east, 143 south | same | own check |
+| loop channels | at least 15.5 um | 16.26 um at the narrowest | same | own check |
+| SLVT | at most 28% of cells | 11.5% | 11.5% | own check |
+| clock skew | 80 ps | 65.8 ps at SS, 42.3 ps at FF over all sinks | 65.8, 42.3 ps | own check |
+| static IR drop | 3% per rail, 3 mW per macro, in the compact slot's M8 phase | VDD 1.11%, VSS 1.67% (aim 2%) | VDD 1.11%, VSS 1.67% | sign-off |
+| DRC, LVS, routing | clean, M1 to M7 | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
+| scan | 16 chains, shift through each | 11,470 flops, each in its place in its chain | same chains | own check |
+| spare cells | every spare of its type, in its place | 686, unused | 50 used | own check |
+| metal only | no instance added, moved or resized | not applicable | 50 spares, 82 nets; sign-off frozen check | ECO script, sign-off |
+| new paths of the change | setup at SS, hold at FF | not applicable | +265.4 ps, +19.3 ps | ECO report |
+| equivalence | netlist equal to the RTL, or to the patched RTL for the change | proved | proved in two steps | own proof; sign-off equiv |
+
 ## Status
+
+Release 1.3 (compact derivative):
+- closed: the outline from the flow's own derivation at 64%, the floorplan with the cut taken from the
+  coalescing area, the compact slot's M8 phase in the feed points and the integration notes, each macro clock
+  buffer on its strap pair, the metal change by the unchanged script, the design review's four faults
+  (`doc/design_review.rst`), the views of both compact layouts, and CI through global placement with the
+  early sign-off run and the floorplan and scan check;
+- the eight released configurations rebuild from an empty folder to the same routed DEFs and netlists, by
+  checksum, as before the change ([runs/compact.rst](runs/compact.rst)), so release 1.2's sign-off runs stand
+  for them; both compact configurations gave SIGNOFF PASS in full runs with `--record` at
+  c475b57, and every own check passed on both layouts, each refusing its bad inputs; the release runs follow.
 
 Closed in release 1.2:
 - spare cells in every base: 18 islands of 686 cells (90 um2, 1.0% of the cell area) beside the ports, the
@@ -140,7 +179,7 @@ took the machine to 45.5 GB, so three at a time is the safe number.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, then for each grade synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (19 minutes in a clean clone beside three sign-off runs, on the machine above) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, then for each grade and for the compact derivative synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (19 minutes in a clean clone beside three sign-off runs, on the machine above) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
@@ -149,6 +188,9 @@ took the machine to 45.5 GB, so three at a time is the safe number.
 | `make signoff` | release 1.0's four configurations to GDS, the full sign-off runs two side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence and the metal change's equivalence, then the views and their checks; one full sign-off run took 60 to 130 minutes beside two or three others, and the own checks and views of one grade about an hour more |
 | `make signoff-1100` | the same for the 1.1 GHz grade's four configurations |
 | `make views` | for every configuration of both grades: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn*/views` |
+| `make OUTLINE=compact ...` | any target above for the compact derivative of the 1.0 GHz base, in `build/acn_compact` and `build/acn_compact_metal` |
+| `make signoff-compact` | the compact base and its metal change to GDS, both full sign-off runs side by side, the own checks on both layouts, the views and their checks |
+| `make regions` | region fill at placement and routing demand by region at placement and global route, in `build/acn*/reports` |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
 
 `build/` holds every result and is not committed. The runs that decided something are recorded in
