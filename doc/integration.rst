@@ -152,7 +152,8 @@ Views
 -----
 
 ``make views`` writes the views of both revisions of both grades: release 1.0's in ``build/acn/views`` and
-``build/acn_revb/views``, the 1.1 GHz grade's in ``build/acn_1100/views`` and ``build/acn_1100_revb/views``.
+``build/acn_revb/views``, the 1.1 GHz grade's in ``build/acn_1100/views`` and ``build/acn_1100_revb/views``,
+and those of the compact derivative in ``build/acn_compact/views``, each with its metal change's beside it.
 Each grade's Liberty holds only its own grade's timing. The pins are the same in both grades, and each
 LEF's obstructions follow its own grade's routing.
 
@@ -277,3 +278,7 @@ The top must place the compact slot so that its M8 pairs fall at the compact pha
 phase the VSS row at 190 um would lie outside the die, VSS would keep four rows instead of five, and the
 block's drop analysis would no longer hold. The pin map delivered with the compact views gives each pin's
 place, and the chain order is that of the compact build's own clock tree stage.
+
+The compact base's timing models agree with the layout within 0.9 ps at SS and 0.7 ps at FF over its 896
+port figures (``make OUTLINE=compact check-port-timing``). The figures of the scan inputs with a BUFx2 driving
+them were not measured on the compact layouts.

@@ -145,8 +145,13 @@ Open:
   give what is left to the top; the cause is the buffers' place at the end of rails fed from one side, and
   a fix that costs no track (each buffer on the nearest pair of core straps) gave 1.86% and 1.81%, and SIGNOFF
   PASS in a full run with setup +78.9 ps, on a build of the 1.1 GHz base outside the release
-  ([runs/spares.rst](runs/spares.rst)); it moves cells of both grades, so it waits for the next base, and
-  neither release 1.2's layouts nor the committed flow have it;
+  ([runs/spares.rst](runs/spares.rst)); it moves cells of both grades, so it waits for the next base of the
+  released outline; release 1.2's layouts do not have it, and the flow applies it only to the compact
+  derivative (`OUTLINE=compact`), where the drops are 1.11% and 1.67%;
+- the compact derivative's metal change, like the released ones, reaches every mask from M1 to M7; its hold
+  at FF (+6.9 ps on the base) is 1.5 ps below the released base's; only one outline (64%) was tried for it,
+  since the first closed, and its routing demand by region comes from route guides that count pin access in
+  full, which ranks regions but is not an overflow figure;
 - two control mutants survive, and the specification's Verification section gives the reasons: the flush
   drop during the walk, which no pin or register can show, and a statistics counter's bit 26, which needs
   2^24 cycles or a preload that the testbench rules forbid; only one drawn mutant lands in the per-port
