@@ -121,13 +121,13 @@ $(eval $(call metal_eco,$(ECO),$(FUNC_REVB_SDC)))
 
 # Netlist of the patched RTL for the grade, the reference of the changed layouts' equivalence, and its proof
 # against the patched RTL.
+# The folder is named before the rules that use it, since make expands a target's name as it reads it. The
+# compact derivative shares the 1.0 GHz grade's netlist of the patched RTL.
 include tools/netlist_equiv.mk
+PD_SYNTH_DIR := $(PD_DIR)/$(if $(filter compact,$(OUTLINE)),$(TOP),$(CONFIG))
 $(PD_SYNTH_DIR)/eqcheck/pass: private EQUIV_NETLIST = $(PD_SYNTH_DIR)/acn.v
 $(PD_SYNTH_DIR)/eqcheck/pass: private SYNTH_DIR = $(PD_SYNTH_DIR)
 $(PD_SYNTH_DIR)/eqcheck/pass: $(PD_SYNTH_DIR)/acn.v
-
-# The compact derivative shares the 1.0 GHz grade's netlist of the patched RTL.
-PD_SYNTH_DIR := $(PD_DIR)/$(if $(filter compact,$(OUTLINE)),$(TOP),$(CONFIG))
 $(PD_SYNTH_DIR)/synth.sum $(PD_SYNTH_DIR)/acn.v: private SYNTH_DIR = $(PD_SYNTH_DIR)
 PD_RTL := $(addprefix $(PD_DIR)/,$(RTL_FILES))
 $(PD_RTL): $(PD_DIR)/patched
