@@ -119,6 +119,15 @@ after it. Both runs used ``--record``:
    acn_compact        setup_slack_ns=0.072596 hold_slack_ns=0.006938 power_mw=169.25 die_area_um2=22086
    acn_compact_metal  setup_slack_ns=0.072588 hold_slack_ns=0.007929 power_mw=169.25 die_area_um2=22086
 
+Release 1.3 was then declared from ``signoff run --release`` on both, in a clean checkout of 5d3b65a inside
+the project's folder, with the lock compared and the record rows of the full runs. The clean build gave the
+same routed DEFs and changed netlist by checksum:
+
+.. code-block:: text
+
+   SIGNOFF PASS acn_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The metal change of the per-port disables ran on the compact base by ``eco/port_disable.tcl`` unchanged:
 50 spares used, 82 nets routed with 58,550 held, 0 router violations. Its sign-off figures are setup +72.6 ps
 at SS and hold +12.5, +7.9 and +8.2 ps at SS, TT and FF, with the base's drops. Its new paths, routed and extracted
@@ -207,9 +216,27 @@ from them came out the same. The base's netlist is the one that our checks write
    build/checks/netlist/acn.v             139e782311e464b2            139e782311e464b2
    build/checks_1100/netlist/acn.v        0a2dfcdd862cbaaf            0a2dfcdd862cbaaf
    build/port_disable/acn/acn.v           25bf2246818703e9            25bf2246818703e9
+   build/port_disable/acn_1100/acn.v      4946f11439dc8e26            4946f11439dc8e26
 
 The feed-point files of all eight, written again by the changed script, equal the committed ones byte for
-byte, so release 1.2's sign-off runs stand for them.
+byte, so release 1.2's sign-off runs stand for them. Our own checks ran again on all ten layouts on this
+build (scan shift, four-state reset, skew, utilization against each outline's range, SLVT, outline and pins,
+spares, revision B's clock tree, change count and equivalence, the metal changes' equivalence, and the views of
+the bases and revision B with their port timing and pin tables), and each passed and refused its bad inputs.
+
+What went wrong
+---------------
+
+Running the own checks of all ten layouts on a new build exposed a fault in our two-step proof of the metal
+changes. Its first step, the patched RTL's netlist against the patched RTL, named its target with a make
+variable that was set only further down the file, so the rule was read with an empty folder. The step then
+fell to the general rule and proved the base's stitched netlist against the frozen RTL, and the 1.1 GHz
+grade's patched netlist was never built in this tree, so the second step stopped at its missing sources.
+Release 1.2's two-step proofs therefore rested on a first step that proved something else. Sign-off's own
+equivalence check proved each changed netlist against the patched RTL directly on all four, so their sign-off
+stands. The variable is now set before the rules, and the first step proved ``build/port_disable/acn/acn.v``
+and ``build/port_disable/acn_1100/acn.v`` against the patched RTL (exit 0 in 18 and 16 s); the second steps
+of the 1.1 GHz changes were then run again and passed.
 
 What was not run
 ----------------

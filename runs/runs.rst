@@ -334,3 +334,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,000
      - Compact derivative at 64%
+   * - release 1.3 declared: the release bars on the compact base and its metal change
+     - 5d3b65a
+     - build in a clean checkout; ``--release`` on ``acn_compact`` and ``acn_compact_metal`` (PASS)
+     - +72.6 (base and change)
+     - 0
+     - +6.9 (base, FF), +8.2 (change, FF)
+     - 0
+     - 0
+     - 14,000
+     - Compact derivative at 64%

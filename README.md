@@ -18,6 +18,12 @@ adds per-port disables to CONTROL (the interface note's Per-port disables), whic
 Release 1.3 adds a compact derivative of the 1.0 GHz base in a smaller outline at 64% (die 22,086 um2, 12.6%
 below the released 25,258 um2), with its metal change: `acn_compact` and `acn_compact_metal`.
 
+**Release 1.3 is signed off and declared.** Its two new configurations, `acn_compact` and
+`acn_compact_metal`, gave SIGNOFF PASS with the release bars (`signoff run --release`) in a clean checkout of
+commit 5d3b65a inside the project's folder, with the lock compared, on a build that came out the same as the
+layouts of the full runs. The eight configurations of release 1.2 rebuild unchanged by checksum at every later
+commit, so their release runs stand. Checking out 5d3b65a or a later commit rebuilds release 1.3's layouts.
+
 **Release 1.2 is signed off and declared.** Each of its eight configurations gave SIGNOFF PASS with the
 release bars (`signoff run --release`) in a clean checkout inside the project's folder, so that the lock was
 compared. Five ran on the build of commit 273dfdb, in checkouts of 273dfdb and 0f89485, and `acn_eco_metal`,
@@ -84,7 +90,7 @@ configurations of the commit after it, and own checks on the same layouts
 
 | target | requirement | compact base | compact base with the metal change | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** in a full run | **PASS** in a full run | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** with the release bars | **PASS** with the release bars | sign-off |
 | core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +72.6 ps | +72.6 ps | sign-off |
 | hold | SS and FF, 8 ps uncertainty | +12.8 ps at SS, +6.9 ps at FF (+8.1 ps at TT) | +12.5 ps at SS, +8.2 ps at FF (+7.9 ps at TT) | sign-off |
 | port budgets, shift mode, cfg_clk | as the base revision | met | met | sign-off |
@@ -112,8 +118,13 @@ Release 1.3 (compact derivative):
   early sign-off run and the floorplan and scan check;
 - the eight released configurations rebuild from an empty folder to the same routed DEFs and netlists, by
   checksum, as before the change ([runs/compact.rst](runs/compact.rst)), so release 1.2's sign-off runs stand
-  for them; both compact configurations gave SIGNOFF PASS in full runs with `--record` at
-  c475b57, and every own check passed on both layouts, each refusing its bad inputs; the release runs follow.
+  for them; both compact configurations gave SIGNOFF PASS in full runs with `--record` at c475b57 and
+  with the release bars in a clean checkout of 5d3b65a, and our own checks passed again on all ten layouts,
+  each refusing its bad inputs;
+- our two-step proof of the metal changes had a first step that proved the base's stitched netlist against
+  the frozen RTL instead of the patched RTL's netlist against the patched RTL (a make variable set after the
+  rules that named it); sign-off's equivalence check had proved each changed netlist against the patched RTL
+  directly, so release 1.2 stands, and the corrected step now proves both grades' patched netlists.
 
 Closed in release 1.2:
 - spare cells in every base: 18 islands of 686 cells (90 um2, 1.0% of the cell area) beside the ports, the
@@ -184,7 +195,7 @@ took the machine to 45.5 GB, so three at a time is the safe number.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, then for each grade and for the compact derivative synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (19 minutes in a clean clone beside three sign-off runs, on the machine above) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, then for each grade and for the compact derivative synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (30 minutes at commit 5d3b65a in a clean clone beside two sign-off runs and the own checks, on the machine above) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
