@@ -661,7 +661,7 @@ Compact derivative
 ------------------
 
 The block repeats 16 times, so its die area counts 16 times. The released outline was sized for 56%, and its
-regions were only 38 to 49% full at placement. The compact derivative builds the 1.0 GHz base revision in a
+regions were only 34 to 49% full at placement. The compact derivative builds the 1.0 GHz base revision in a
 smaller outline at 64%, from the same RTL (``COALESCE_ENTRIES`` = 9), netlist, constraints, bench, model, pin
 edges, aspect and spare plan. Revision B and the 1.1 GHz grade are built only in the released outline.
 ``OUTLINE=compact`` on a make command builds it in ``build/acn_compact``, with the sign-off configurations

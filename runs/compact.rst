@@ -1,7 +1,7 @@
 Compact derivative at 64%
 =========================
 
-The released outline of the 1.0 GHz base holds 56%, and its regions were 38 to 49% full at placement. The
+The released outline of the 1.0 GHz base holds 56%, and its regions were 34 to 49% full at placement. The
 compact derivative builds the same netlist at 64% (``OUTLINE=compact``), on a die of 116.86 x 189.00 um
 (22,086 um2, 12.6% below the released 25,258 um2). The first trial closed every target, so no second outline
 was tried. Its derivation is in the specification's Compact derivative section.
