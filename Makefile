@@ -226,10 +226,13 @@ early: $(B)/4_dpl.odb
 	signoff run signoff/$(CONFIG).toml --early $(B)/4_dpl.def
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off, then the flow through scan stitching with its checks.
+# The function checks of the sign-off beside the flow through scan stitching with its checks, for each grade
+# and the compact derivative. They share no folder, so they run side by side.
 SIGNOFF_CI_OUT := build/signoff/ci-function
-.PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow check-floorplan-bad ci-1100 ci-compact
+.PHONY: ci ci-base ci-function ci-flow
+ci:
+	$(MAKE) -j 4 --output-sync=recurse ci-function ci-base ci-1100 ci-compact
+ci-base: ci-flow check-floorplan-bad
 
 # The 1.1 GHz grade has a netlist of its own, so its flow and equivalence run too, and the compact
 # derivative places the base revision's netlist in its own outline.
