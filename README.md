@@ -115,7 +115,7 @@ Release 1.3 (compact derivative):
   coalescing area, the compact slot's M8 phase in the feed points and the integration notes, each macro clock
   buffer on its strap pair, the metal change by the unchanged script, the design review's four faults
   (`doc/design_review.rst`), the views of both compact layouts, and CI through global placement with the
-  early sign-off run and the floorplan and scan check;
+  early sign-off run and the floorplan and scan check, the whole test command in 9.2 minutes (commit 8b1f332);
 - the eight released configurations rebuild from an empty folder to the same routed DEFs and netlists, by
   checksum, as before the change ([runs/compact.rst](runs/compact.rst)), so release 1.2's sign-off runs stand
   for them; both compact configurations gave SIGNOFF PASS in full runs with `--record` at c475b57 and
@@ -195,7 +195,7 @@ took the machine to 45.5 GB, so three at a time is the safe number.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, then for each grade and for the compact derivative synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check (30 minutes at commit 5d3b65a in a clean clone beside two sign-off runs and the own checks, on the machine above) |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) of the frozen RTL and, beside them, of the patched RTL of the metal change, and beside those, for each grade and for the compact derivative, synthesis, floorplan, placement with the spare cells, scan stitching, the equivalence proof, the early sign-off run and the floorplan and scan check, four make jobs side by side (9.2 minutes at commit 8b1f332 in a clean clone with an empty home folder, alone on the machine above; run one after the other, they took 28.7 minutes at commit 9fc0823) |
 | `make` | the flow through detailed placement, the layout picture and the floorplan check |
 | `make gds` | the base revision to the routed database, DEF and GDS (about 5 minutes) |
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
