@@ -24,6 +24,7 @@ module acn_ctrl (
   logic run_q;
   logic drain_q;
   logic walk_q;
+  logic after_walk_q;                   // first cycle after a walk, no port open yet
   logic ack_q;
   logic drop_q;
   logic [6:0] set_q;
@@ -34,13 +35,16 @@ module acn_ctrl (
   assign drain_done = drain_q & (&bank_idle);
 
   // The walk starts on the edge that ends the reset, so no cycle is lost between them.
-  // A flush request seen at the end of any walk is answered by that walk.
+  // A flush request seen at the end of any walk, or in the cycle after it, is answered by that
+  // walk. A request written on the walk's last edge reaches flush_req one cycle late, and no port
+  // has accepted since the walk, so a second walk would clear nothing new.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       init_q <= 1'b1;
       run_q <= 1'b0;
       drain_q <= 1'b0;
       walk_q <= rst_pin_n;
+      after_walk_q <= 1'b0;
       ack_q <= 1'b0;
       drop_q <= rst_pin_n;
       set_q <= 7'd0;
@@ -49,10 +53,11 @@ module acn_ctrl (
         init_q <= 1'b0;
       end
       run_q <= (run_q & ~flush_req) | (ack_q & ~flush_req) | (walk_last & ~flush_req);
-      drain_q <= (drain_q & ~drain_done) | (run_q & flush_req);
+      drain_q <= (drain_q & ~drain_done) | (run_q & ~after_walk_q & flush_req);
       walk_q <= (walk_q & ~walk_last) | drain_done;
-      ack_q <= (ack_q & flush_req) | (walk_last & flush_req);
-      drop_q <= (drain_q & ~drain_done) | (run_q & flush_req) | (walk_q & ~walk_last) | drain_done;
+      after_walk_q <= walk_last & ~flush_req;
+      ack_q <= (ack_q & flush_req) | (walk_last & flush_req) | (after_walk_q & flush_req);
+      drop_q <= (drain_q & ~drain_done) | (run_q & ~after_walk_q & flush_req) | (walk_q & ~walk_last) | drain_done;
       set_q <= (walk_q & ~walk_last) ? set_q + 7'd1 : 7'd0;
     end
   end

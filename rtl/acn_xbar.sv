@@ -52,6 +52,8 @@ module acn_xbar (
   logic [3:0]      under_two;
   logic [3:0]      under_three;
   logic [3:0]      refused;
+  logic [3:0][3:0] refused_port;        // bank, port
+  logic [3:0][3:0] first_refused;       // bank, one-hot port
 
   // A port is granted when fewer ports ahead of it want the bank than the limit allows.
   always_comb begin
@@ -68,7 +70,11 @@ module acn_xbar (
                                     | (limit_at_least[b][1] & under_two[p])
                                     | (limit_at_least[b][0] & none_ahead[p]));
       end
-      refused[b] = |(want[b] & ~grant[b]);
+      refused_port[b] = want[b] & ~grant[b];
+      refused[b] = |refused_port[b];
+      for (int p = 0; p < 4; p++) begin
+        first_refused[b][p] = refused_port[b][p] & ~|(refused_port[b] & ahead[b][p]);
+      end
     end
   end
 
@@ -81,14 +87,14 @@ module acn_xbar (
   assign lane_valid = grant;
 
   // PRIORITY ROTATION
-  // The order moves on only in a cycle that refused a port while the bank had credit, so a
-  // waiting port reaches the front within four such cycles.
+  // After a cycle that refused a port while the bank had credit, the first refused port leads.
+  // It lies past the last port granted, so idle ports in between take no turn.
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
         first_q[b] <= 4'b0001;
       end else if (refused[b] && limit_at_least[b][0]) begin
-        first_q[b] <= {first_q[b][2:0], first_q[b][3]};
+        first_q[b] <= first_refused[b];
       end
     end
   end
