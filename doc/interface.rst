@@ -216,7 +216,7 @@ Ordering
    * - records of different banks
      - order free
    * - threshold write in traffic
-     - an update uses the threshold in force as it passes the update pipeline (it is sampled one cycle before the compare); accesses accepted after the write's W handshake always use the new value, accesses accepted earlier and still in flight may use either
+     - an update uses the threshold in force as it passes the update pipeline (it is sampled one cycle before the compare); accesses accepted on the write's W handshake edge or later always use the new value, accesses accepted earlier and still in flight may use either
    * - ENABLE write in traffic
      - ``ENABLE`` changes at the write's W handshake edge; a request accepted at that edge or before uses the old value, one accepted later the new value
    * - flush in traffic
@@ -297,10 +297,17 @@ The counters run on ``core_clk``, wrap at 2^32 and are cleared by a core reset o
 core is in reset. Once traffic has drained and no flush has dropped entries,
 UPDATES + MERGES equals the well-formed requests accepted while enabled, and HITS + MISSES equals UPDATES.
 
+A counter includes an event from the second ``core_clk`` edge after the event's edge. The event's edge is the
+transfer for ACCEPTEDP and MALFORMED, the coalescing write (edge 2 of the specification's latency table) for
+MERGES, and the E edge (edge 6) for UPDATES, HITS, MISSES, EVICTIONS and RECORDS.
+
 QUEUE_LEVEL counts the records held in the notification queue and its output stage (0 to 260). Records in
 the four per-bank record FIFOs (eight each) are not counted.
 
 Writing 0 to FLUSH has no effect, nor has writing 1 while FLUSH_BUSY is 1.
+
+A port can accept from the edge at which STATUS first reads INIT_BUSY and FLUSH_BUSY both 0, or one cycle
+later.
 
 Per-port disables
 ~~~~~~~~~~~~~~~~~
@@ -350,8 +357,8 @@ The slave handles one write and one read at a time, independently.
 * Read: when ``axil_arvalid`` is high and no read response is pending, ``axil_arready`` rises for one
   cycle. ``axil_rvalid`` rises in the next cycle with the registers' values as they stood at the handshake
   edge, so a write taken on the same edge is not seen. It stays high until ``axil_rready``.
-* ``axil_wstrb`` selects the bytes of an RW register that are written. A write with no strobe set changes
-  nothing and answers OKAY.
+* ``axil_wstrb`` selects the bytes of an RW register that are written. A write with no strobe set to an RW
+  register changes nothing and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +369,7 @@ The slave handles one write and one read at a time, independently.
    * - mapped, aligned
      - OKAY (00)
      - read data or write
-   * - address bits 1:0 not zero
+   * - address bits 1:0 not zero, mapped or not
      - SLVERR (10)
      - none, read data 0
    * - write to a read-only register
@@ -385,9 +392,10 @@ Writing 1 to CONTROL.FLUSH sets FLUSH_BUSY at the write's handshake edge. The bl
 5. clears FLUSH_BUSY and opens the ports.
 
 Records posted before or during step 3 are kept and delivered in order. Every request accepted before the
-flush write either belongs to such a record or is discarded; none is counted after the flush. FLUSH_BUSY falls
-within 150 ``core_clk`` cycles of the write, whatever ``ntf_ready`` does. A flush does not clear the
-statistics.
+flush write either belongs to such a record or is discarded; none is counted after the flush. Requests
+accepted from the write's W handshake edge on are discarded. FLUSH_BUSY falls within 150 ``core_clk`` cycles
+of the write, or, for a flush written during a core reset or its walk, when that walk ends, whatever
+``ntf_ready`` does. A flush does not clear the statistics.
 
 Resets
 ------
@@ -402,19 +410,20 @@ one.
      - core domain
      - cfg domain
    * - ``core_rst_n`` low
-     - ports close at the first edge at which it is sampled low; a transfer completed on that edge is discarded with everything in flight; the skid and input registers, coalescing buffers, pipelines, record FIFOs, the queue and the counters are cleared; ``ntf_valid`` falls at that edge
+     - ports close at the first edge at which it is sampled low; a transfer completed on that edge is discarded with everything in flight, and a record transferred on that edge is delivered; the skid and input registers, coalescing buffers, pipelines, record FIFOs, the queue and the counters are cleared; ``ntf_valid`` falls at that edge
      - unaffected; CONTROL and THRESHOLD keep their values; counters and QUEUE_LEVEL read 0
    * - ``core_rst_n`` high again
-     - the initialization walk clears all sets in 128 cycles; ports open at most 134 cycles after the first edge at which the reset is sampled high; a flush requested before or during the walk is completed by it, with no second walk
+     - the initialization walk clears all sets in 128 cycles; a port can accept at the latest on the 134th edge after the first edge at which the reset is sampled high; a flush requested before or during the walk is completed by it, with no second walk
      - INIT_BUSY falls when the walk ends
    * - ``cfg_rst_n`` low
-     - keeps running, with ENABLE 0 and THRESHOLD 64 from the ``cfg_clk`` edge after the first one at which the reset is sampled low (the registered reset clears them); a running flush completes
-     - all AXI ready and valid outputs low; a transaction in flight is abandoned, with no response; ENABLE 0, THRESHOLD 64, FLUSH request dropped
+     - keeps running, with ENABLE 0 and THRESHOLD 64 from the ``cfg_clk`` edge after the first one at which the reset is sampled low (the registered reset clears them), and a request accepted on that edge or before uses the old values; a running flush completes
+     - all AXI ready and valid outputs low; a transaction in flight is abandoned, with no response; a write handshaken on the first edge at which the reset is sampled low takes effect, and a FLUSH in it runs, with no response; ENABLE 0, THRESHOLD 64, FLUSH request dropped, and FLUSH_BUSY may read 0 before a flush that the core is completing ends
    * - ``cfg_rst_n`` high again
      - unaffected
      - an access in the first cycle after the reset is served normally
 
-A reset never starts a flush.
+A reset never starts a flush. A core reset during a flush's drain or walk leaves the flush to the walk after
+the reset, and FLUSH_BUSY falls when that walk ends.
 
 Latency and throughput
 ----------------------
