@@ -108,7 +108,9 @@ of every bank carries port P's head, so the crossbar is four broadcast buses run
 banks and a grant per port. A port is granted when its bank has a credit for it. The bank's credit count
 starts at ``COALESCE_ENTRIES``, falls by one for each lane granted and rises by one for each entry issued and
 each lane that merges instead of allocating. A lane in the bank input register therefore always finds an
-entry. When more ports want one bank than it has credits, they are served round-robin.
+entry. When more ports want one bank than it has credits, they are served round-robin. After a cycle in
+which the bank refused a port while it had credit, the first refused port in the current order comes first,
+so ports that are idle take no turn from those that wait.
 
 Coalescing buffer
 -----------------
@@ -234,7 +236,9 @@ After ``core_rst_n`` the initialization walk clears set 0 to 127 of all four ban
 opens the ports. A flush closes the ports, drops the skid buffers, the bank input registers and the
 coalescing entries (their counts are about to be cleared), waits for the updates in flight (whose record
 slots are reserved), then runs the same walk without posting records. It therefore ends in a fixed number of
-cycles even while ``ntf_ready`` is low.
+cycles even while ``ntf_ready`` is low. The flush request is a ``cfg_clk`` register, so a write on the walk's
+last edge reaches the core one cycle later. A request seen on that edge or in the cycle after it, before any
+port has opened, is completed by the walk that is ending.
 
 A clock gate must not stop a reset. Every gated register group that has a reset opens its gate while the
 domain's reset or a walk's clear is active, and valid bits, pointers, credits and counters are reset by every
