@@ -270,6 +270,41 @@ if {[runs repair]} {
     repair_design
     repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin $setup_margin \
         -sequence {vt_swap buffer unbuffer}
+
+    # FASTER CELLS ON SHORT PATHS
+    # Repair stops at its worst end and can leave others short of the margin. Their paths carry the base's
+    # hold buffers, which were sized against the base revision's budget. Each free cell on such a path, in
+    # path order, takes the SLVT form of its cell until the path has faster_margin, and keeps it only while
+    # the path's end still meets hold at the fast corner by hold_floor. The margin is wider than repair's,
+    # because routing the touched nets took up to 8 ps from these paths.
+    set faster_margin 25                      ;# ps
+    set hold_floor 10                         ;# ps
+    set faster 0
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+            -slack_max $faster_margin] {
+        set endpoint [get_property $end endpoint]
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property -object_type pin $pin is_port]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $free $name] || [$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                continue
+            }
+            if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+            replace_cell $name ${stem}SL
+            set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+            if {$hold < $hold_floor} {
+                replace_cell $name $master
+                continue
+            }
+            incr faster
+            set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0] slack]
+            if {$setup >= $faster_margin} break
+        }
+    }
+    puts "eco: $faster cells on short paths made SLVT"
     repair_timing -hold -hold_margin -0.1
 
     # LEGALIZE
