@@ -30,7 +30,7 @@ if {$setup < 0 || $hold < $routed_hold_margin} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -verbose 1

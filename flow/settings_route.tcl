@@ -22,7 +22,9 @@ set clock_repair_skew 25                 ;# ps, aim of the second pass over the 
 # Revision B re-times the moved ports from the routed base, and at 56% the fast corner came out at +3.3 ps with
 # no margin asked for. Hold repair after global route aims further, for the extraction and the ECO to spend.
 set hold_margin 6                        ;# ps, aim of hold repair on global and detailed routes
-set routed_hold_margin 5                 ;# ps, below which the ECO stage repairs the extracted routes
+# Sign-off takes an input's budget from the clock arrival of a register near the port, not from the mean, and
+# found the scan input of a chain whose first flop hangs late on its leaf 6.6 ps worse than this flow.
+set routed_hold_margin 10                ;# ps, below which, and to which, the ECO stage repairs the extracted routes
 
 # ROUTING
 set pin_column_margin 0.06               ;# um, M5 kept clear either side of a macro's pin column
