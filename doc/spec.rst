@@ -312,9 +312,9 @@ counted at its scan twin's area.
 
 Rounding both sides up would add half a point of core, so the height is rounded up to the row grid and the
 width down to the site grid. The outline was sized with release 1.0's 4,688 hold buffers in the growth.
-Restitching the scan chains by clock leaf took 2,428 of them away, so the routed core now holds 55.7% at
-1.0 GHz and 55.8% at 1.1 GHz, which the utilization check holds to at least 55.5%. The outline stays, because
-the top's floorplan holds the slot for both grades.
+Restitching the scan chains by clock leaf took 2,428 of them away, and the utilization check holds every
+routed layout of this outline to 55.5% to 58%. The README's table of results gives each layout's figure. The
+outline stays, because the top's floorplan holds the slot for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +358,13 @@ Routing uses M1 to M7. M8 and M9 carry the top level's power.
 Clock tree, scan and clock gates
 --------------------------------
 
-``core_clk`` enters at the south centre and drives 11,307 flops, 181 clock gates and 18 macros. The macro
+``core_clk`` enters at the south centre and drives about 11,300 flops, 181 clock gates and 18 macros. The macro
 clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind
 its own buffer, at a tap that clocks them about 45 ps early. That covers their 50 ps hold at the inputs
-without thousands of hold buffers and gives the read path the same time. After the tree is evened out with
-the macros on it, they lead the register mean by 22 to 45 ps at SS and 14 to 30 ps at FF. The routed
-insertion delay is 325 ps at SS and 182 ps at FF, and every sink, macros included, lies within 63 ps at SS
-and 43 ps at FF, against the 80 ps target, by our own script.
+without thousands of hold buffers and gives the read path the same time. The tree is then evened out with
+the macros on it. Our own skew script measures every sink, macros included, against the 80 ps target. The
+integration notes (Clocks) give the insertion delay and the macros' lead of the released layouts, and the
+README's table of results the spread of all sinks.
 
 Every register group with an enable has an ``acn_clock_gate`` instance in the RTL. Synthesis maps plain
 flops. The layout flow swaps every flop for a scan flop after the floorplan and stitches 16 chains by
@@ -399,8 +399,8 @@ the workload. For that current the grid has:
 * over each macro, five M5 straps of 0.6 um of its own, clear of the pin column in either orientation, each
   joined to the macro's M4 rails and to M6 with ten cuts.
 
-At 1.0 GHz the routed design drops 1.70% on VDD and 2.00% on VSS, and at 1.1 GHz, with 3.3 mW a macro, 1.82%
-and 2.16%. The worst places are the north end of bank 3, which is fed from one side only, and the queue
+The integration notes (Power) give the drop of each released layout from its sign-off run. The worst places
+are the macro clock buffers at the north end of bank 3, which is fed from one side only, and at the queue
 macros.
 
 Spare cells
@@ -472,8 +472,7 @@ The nets of the per-port disables below run up to 230 um from the CSR to port 3,
 gate drives within the 320 ps slew limit, and a metal-only change can add no repair buffer. The two CSR
 islands therefore carry four BUFx4 each and every port island three, so that a net bound for port P is
 driven at the CSR and again at each port island that it passes. The 18 islands hold 686 cells and 90.0 um2,
-1.0% of the function's 8,678 um2 of cells in release 1.0's base, and the routed core fills 56.1%
-with them.
+1.0% of the function's 8,678 um2 of cells in release 1.0's base.
 
 The placement stage puts the islands after global placement. Each is five rows tall and about 4.7 um wide,
 in the nearest free window to the median of its unit's registers, outside taps, macro halos and the keep-outs
@@ -646,7 +645,7 @@ the loads whose cone reaches port P's entry registers. Each spare is the free on
 point that it serves, in the islands of the control band for the CSR's logic and in port P's island for the
 port's gate. No instance is added, removed, moved or resized, which the script checks before routing. Only
 the touched nets are routed again, incrementally and at double spacing, while every other wire is held as
-special wiring. 50 spares serve at 1.0 GHz and 51 at 1.1 GHz, and 82 and 84 nets are routed.
+special wiring. The README's table of results gives the spares used and the nets routed on each layout.
 
 The path from a PORT_DISABLE flop to a port's entry register crosses from ``cfg_clk`` to ``core_clk`` at one
 ``core_clk`` period, as ENABLE's does, and is about 230 um long to port 3. Its new cells sit on the early
