@@ -261,3 +261,18 @@ check-eco-bad: $(ECO_BAD_DIR)/resized_clock.def $(ECO_BAD_DIR)/moved_cells.def $
 	    $(ECO_BAD_DIR)/missing_spef.log,FAIL +clock tree: .*missing.spef is missing)
 	$(call refused,python3 scripts/clock_wires.py $(ECO_CHECK_BASE_DEF) $(ECO_BAD_DIR)/moved_clock_wire.def,\
 	    $(ECO_BAD_DIR)/moved_clock_wire.log,FAIL +clock wires: .* 1 rerouted)
+
+# CLOCK PHASE
+# The phase error of cfg_clk against core_clk at the pins that the crossing paths allow, at each corner, on
+# the layout and parasitics of a full sign-off run. The integration notes give the figures.
+PHASE_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: clock-phase
+clock-phase:
+	@for corner in slow fast; do \
+	    spef=$(PHASE_RUN)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    $(LAYOUT_ENV) FF_LIBS="$(FF_LIBS)" PHASE_CORNER=$$corner PHASE_DEF=$(PHASE_RUN)/layout/final.def \
+	        PHASE_SPEF=$$spef $(CHECK_CMD) scripts/clock_phase.tcl > $(PHASE_RUN)/clock_phase_$$corner.log 2>&1 \
+	        || { tail -5 $(PHASE_RUN)/clock_phase_$$corner.log; exit 1; }; \
+	    grep -E "^(slow|fast)" $(PHASE_RUN)/clock_phase_$$corner.log; \
+	done
