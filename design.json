@@ -33,10 +33,10 @@
       "+test=latency",
       "+test=sameset",
       "+test=threshold",
-      "+test=merge",
+      "+test=merge,contention",
       "+test=flush",
       "+test=enable",
-      "+test=core_reset",
+      "+test=core_reset,walk_flush",
       "+test=cfg_reset",
       "+test=queue_full",
       "+test=errors",

@@ -755,15 +755,26 @@ note and the interface note. The self-checking testbench (``tb/``) compares ever
 response with it. Where merging depends on timing, it checks the invariants that the interface note states.
 Its runs are listed in the design review table with the faults they cover.
 
+Two tests share run entries with older ones. ``contention`` runs with ``merge``. Each subset of two, three
+and four ports holds a new bank 0 region in every cycle at threshold 4095, and over 800 cycles the bank must
+take one request a cycle, with each port's transfers within 4 of an even share. ``walk_flush`` runs with
+``core_reset``. After a core reset of one to three cycles, FLUSH is written with ENABLE so that the handshake
+falls on each edge from 115 to 130 cycles after the release, with the release both on and between ``cfg_clk``
+edges. A write up to the walk's last edge (128) must let the ports open within 134 cycles of the release,
+with no second walk, and INIT_BUSY must fall as the walk ends. A later write runs a flush of its own. Counts
+and records are then checked against the model.
+
 The changed configurations of the per-port disables run a patched copy of the model and testbench. It adds
 six tests to the twelve run entries, which sign-off allows no more of (``port_edges`` and ``port_all`` with
 ``enable``, ``port_words`` with ``flush``, ``port_strobes`` with ``errors``, and one for each reset), and it
-checks after every test that UPDATES + MERGES equals the requests counted since the last core reset. Only one
+checks after every test that UPDATES + MERGES equals the requests counted since the last core reset. It
+runs ``contention`` and ``walk_flush`` as the base does, the latter after ``port_core_reset``. Only one
 drawn mutant lands in the new logic. The random run does not write the disables, strobe combinations other
 than strobe 1 alone, strobes 0 and 1 together and full words are checked with the ports idle, and the exact
 edge at which a ``cfg_clk`` reset clears the disables cannot be seen, because ENABLE falls at the same edge.
 
-Two control mutants survive every run. We keep them as survivors and do not add logic to the RTL for them.
+Three mutants survive every run, two of them drawn in control logic. We keep them as survivors and do not
+add logic to the RTL for them.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +789,9 @@ Two control mutants survive every run. We keep them as survivors and do not add 
    * - ``walk_last`` inverted in the next value of ``drop_q`` in ``acn_ctrl``
      - ``flush_drop`` is low from the second cycle of a walk to its last, and high for one cycle after it
      - no pin or register shows it
+   * - ``after_walk_q`` stuck at 0 where it gates ``drop_q`` in ``acn_ctrl``
+     - ``flush_drop`` is high for one cycle when FLUSH is written on the last edge of a reset walk
+     - the ports have stayed closed since the reset, so the stages it clears are empty
 
 Only counting reaches bit 26, because the counters have no write path or test mode and the RTL has no
 scan chain. HITS counts at most four a cycle, one per bank. At the testbench's speed on the RTL (about

@@ -54,10 +54,10 @@
       "+test=latency",
       "+test=sameset",
       "+test=threshold",
-      "+test=merge",
+      "+test=merge,contention",
       "+test=flush,port_words",
       "+test=enable,port_edges,port_all",
-      "+test=core_reset,port_core_reset",
+      "+test=core_reset,port_core_reset,walk_flush",
       "+test=cfg_reset,port_cfg_reset",
       "+test=queue_full",
       "+test=errors,port_strobes",

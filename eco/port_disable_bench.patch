@@ -43,15 +43,7 @@
  endpackage
 --- a/tb/acn_tb.sv
 +++ b/tb/acn_tb.sv
-@@ -5,6 +5,7 @@
- 
-   // SETTINGS
-   string test_name;
-+  string tests[$];
-   int unsigned seed;
-   real period_ns;
-   longint watchdog_cycles;
-@@ -205,6 +206,7 @@
+@@ -208,6 +208,7 @@
  
    // Shadow registers, changed at the handshake edge
    logic shadow_enable = 1'b0;
@@ -59,7 +51,7 @@
    logic [11:0] shadow_threshold = 12'd64;
  
    // Counts since the last core reset
-@@ -215,6 +217,8 @@
+@@ -218,6 +219,8 @@
    int unsigned accepted_ring[4][32];
    int unsigned malformed_ring[32];
    int unsigned records_ring[32];
@@ -68,7 +60,7 @@
  
    // Statistics window
    int unsigned base_register[COUNTERS];
-@@ -496,6 +500,7 @@
+@@ -500,6 +503,7 @@
        if (received[bank].size() > 0) match_current(bank, cycle, 1'b1);
      new_epoch();
      window_flush = 1'b1;
@@ -76,7 +68,7 @@
    endfunction
  
    function automatic void core_reset_boundary();
-@@ -527,6 +532,7 @@
+@@ -531,6 +535,7 @@
      base_model_records = 0;
      window_flush = 1'b0;
      window_loose = 1'b0;
@@ -84,7 +76,7 @@
      for (int bank = 0; bank < BANKS; bank++) if (bank_mode[bank] == MODE_LOOSE) window_loose = 1'b1;
    endfunction
  
-@@ -616,13 +622,14 @@
+@@ -624,13 +629,14 @@
        no_transfer_in_flush: assert (!(closed_by_flush && now >= flush_close_from && now <= flush_close_from + WALK - 1))
          else fail($sformatf("port %0d accepted a request during a flush", p));
        accepted_count[p]++;
@@ -100,7 +92,7 @@
        counted_count++;
        region = word[31:0];
        bank = region_bank(region);
-@@ -798,7 +805,7 @@
+@@ -819,7 +825,7 @@
      if (item.response != RESP_OKAY) return item;
      case (address)
        ADDR_CONTROL: begin
@@ -109,7 +101,7 @@
          state = flush_busy_expect(now);
          if (state == 2) item.mask[1] = 1'b0;
          else item.data[1] = state[0];
-@@ -856,6 +863,8 @@
+@@ -877,6 +883,8 @@
      bit read_handshake;
      logic [11:0] threshold_next;
      logic enable_next;
@@ -118,7 +110,7 @@
      now = cycle;
      write_handshake = axil_awvalid && axil_awready === 1'b1 && axil_wvalid && axil_wready === 1'b1;
      read_handshake = axil_arvalid && axil_arready === 1'b1;
-@@ -864,6 +873,7 @@
+@@ -885,6 +893,7 @@
      if (cfg_reset_due) begin
        cfg_reset_due = 1'b0;
        shadow_enable <= 1'b0;
@@ -126,7 +118,7 @@
        shadow_threshold <= 12'd64;
        threshold_history.push_back('{now, 12'd64});
      end
-@@ -943,9 +953,13 @@
+@@ -964,9 +973,13 @@
          write_expect_valid = 1'b1;
          write_expect_response = acn_register_model::response(axil_awaddr, 1'b1);
          write_response_due = now + 2;
@@ -143,7 +135,7 @@
              case (flush_busy_expect(now))
                0: start_flush(now);
                1: $display("NOTE cycle %0d: flush written while busy", now);
-@@ -1168,6 +1182,15 @@
+@@ -1189,6 +1202,15 @@
        check(delta[6] + delta[5] == flow,
              $sformatf("%s: UPDATES %0d + MERGES %0d differ from %0d counted accesses", label, delta[6], delta[5],
                        flow));
@@ -159,8 +151,8 @@
      if (!window_flush && !window_loose) begin
        check(delta[6] == model.updates - base_updates,
              $sformatf("%s: UPDATES %0d, model %0d", label, delta[6], model.updates - base_updates));
-@@ -2480,6 +2503,410 @@
-     set_enable(1'b1);
+@@ -2667,6 +2689,399 @@
+     end
    endtask
  
 +  // PORT DISABLES
@@ -556,21 +548,10 @@
 +    check_statistics("disables across a one-cycle cfg reset");
 +  endtask
 +
-+  // A run takes one test or a list, as in +test=enable,port_edges
-+  function automatic void split_tests(string list, ref string names[$]);
-+    int first;
-+    first = 0;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list[i] == ",") begin
-+        names.push_back(list.substr(first, i - 1));
-+        first = i + 1;
-+      end
-+  endfunction
-+
-   initial begin
-     errors = 0;
-     checks = 0;
-@@ -2500,24 +2927,38 @@
+   // A run takes one test or a list, as in +test=merge,contention
+   function automatic void split_tests(string list, ref string names[$]);
+     int first;
+@@ -2698,6 +3113,7 @@
      end
      flush_close_from = 0;
      flush_open_deadline = 0;
@@ -578,49 +559,16 @@
      read_expect.valid = 1'b0;
      $display("NOTE test %s seed %0d core_clk period %0.3f ns", test_name, seed, period_ns);
      reset_all();
--    case (test_name)
--      "workload": test_workload();
--      "latency": test_latency();
--      "sameset": test_sameset();
--      "threshold": test_threshold();
--      "merge": test_merge();
--      "flush": test_flush();
--      "enable": test_enable();
--      "core_reset": test_core_reset();
--      "cfg_reset": test_cfg_reset();
--      "queue_full": test_queue_full();
--      "errors": test_errors();
--      "random": test_random();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+    split_tests(test_name, tests);
-+    foreach (tests[i]) begin
-+      if (i > 0) begin
-+        drain();
-+        check_statistics(tests[i - 1]);
-+      end
-+      case (tests[i])
-+        "workload": test_workload();
-+        "latency": test_latency();
-+        "sameset": test_sameset();
-+        "threshold": test_threshold();
-+        "merge": test_merge();
-+        "flush": test_flush();
-+        "enable": test_enable();
-+        "core_reset": test_core_reset();
-+        "cfg_reset": test_cfg_reset();
-+        "queue_full": test_queue_full();
-+        "errors": test_errors();
-+        "random": test_random();
+@@ -2722,6 +3138,12 @@
+         "random": test_random();
+         "contention": test_contention();
+         "walk_flush": test_walk_flush();
 +        "port_edges": test_port_edges();
 +        "port_all": test_port_all();
 +        "port_words": test_port_words();
 +        "port_strobes": test_port_strobes();
 +        "port_core_reset": test_port_core_reset();
 +        "port_cfg_reset": test_port_cfg_reset();
-+        default: fail($sformatf("unknown test %s", tests[i]));
-+      endcase
-+    end
-     drain();
-     check_statistics("final");
-     $display("NOTE %0d checks, %0d request transfers, %0d records", checks, handshakes, records_count);
+         default: fail($sformatf("unknown test %s", tests[i]));
+       endcase
+     end

@@ -5,6 +5,7 @@ module acn_tb;
 
   // SETTINGS
   string test_name;
+  string tests[$];
   int unsigned seed;
   real period_ns;
   longint watchdog_cycles;
@@ -21,6 +22,8 @@ module acn_tb;
   localparam int MOST_ENTRIES = 16;
   localparam int RECORD_SLOTS = 8;    // per-bank record FIFO
   localparam int FAIR_WAIT = 4;
+  localparam int SHARE_WINDOW = 800;
+  localparam int SHARE_TOLERANCE = 4;  // transfers from an even share, two skid entries at each end
 
   typedef enum int {MODE_EXACT, MODE_MANUAL, MODE_LOOSE} bank_mode_t;
 
@@ -237,6 +240,7 @@ module acn_tb;
   longint ports_open_edge = -1;
   bit closed_by_reset = 1'b1;
   bit reset_flush_pending = 1'b0;
+  bit flush_in_walk = 1'b0;             // the pending flush was written during the reset or walk
   bit closed_by_flush = 1'b0;
   longint flush_close_from;
   longint flush_open_deadline;
@@ -584,6 +588,7 @@ module acn_tb;
         closed_by_flush = 1'b0;
         reopen_reported = 1'b0;
         reset_flush_pending = flush_active;
+        flush_in_walk = 1'b0;
         flush_boundary_edge = -1;
         ntf_hold_valid = 1'b0;
         core_reset_boundary();
@@ -592,6 +597,9 @@ module acn_tb;
       core_in_reset = 1'b0;
       reset_release_edge = now;
     end
+
+    // FLUSH_BUSY must have fallen, even if no read saw it
+    if (flush_active && !reset_flush_pending && now >= flush_zero_from) flush_active = 1'b0;
 
     // Flush boundary
     if (flush_boundary_edge >= 0 && now == flush_boundary_edge) begin
@@ -659,8 +667,9 @@ module acn_tb;
           check(req_ready[p] === 1'b0, $sformatf("port %0d ready during core reset or walk", p));
         end else if (req_ready[p] === 1'b1) begin
           if (ports_open_edge < reset_release_edge) ports_open_edge = now;
-        end else if (now > reset_release_edge + REOPEN_LIMIT + 1 + (reset_flush_pending ? 8 : 0) &&
-                     !reopen_reported) begin
+        end else if (now > reset_release_edge + REOPEN_LIMIT + 1 +
+                           (reset_flush_pending && !flush_in_walk ? 8 : 0) &&
+                     !closed_by_flush && !reopen_reported) begin
           fail($sformatf("port %0d still closed %0d cycles after core reset", p, now - reset_release_edge));
           reopen_reported = 1'b1;
         end
@@ -682,6 +691,7 @@ module acn_tb;
       check(ports_open_edge >= reset_release_edge + WALK, "ports opened before the initialization walk ended");
       if (reset_flush_pending) begin
         reset_flush_pending = 1'b0;
+        flush_in_walk = 1'b0;
         flush_one_until = -1;
         flush_zero_from = now + 12;
       end
@@ -757,7 +767,11 @@ module acn_tb;
 
   function automatic int flush_busy_expect(longint now);
     if (!flush_active) return 0;
-    if (reset_flush_pending) return (core_in_reset || now <= reset_first_edge + 2) ? 2 : 1;
+    if (reset_flush_pending) begin
+      // A flush written in the walk falls as the ports open, which the bench sees on that same edge
+      if (flush_in_walk && !core_in_reset && now > reset_release_edge + WALK) return 2;
+      return (core_in_reset || now <= reset_first_edge + 2) ? 2 : 1;
+    end
     if (now >= flush_zero_from) return 0;
     if (now <= flush_one_until) return 1;
     return 2;
@@ -775,6 +789,13 @@ module acn_tb;
     flush_active = 1'b1;
     flushes++;
     flush_write_edge = now;
+    // Written up to the edge that ends the walk: the walk completes it, with no second walk
+    if (closed_by_reset && (core_in_reset || reset_release_edge < 0 || now <= reset_release_edge + WALK)) begin
+      reset_flush_pending = 1'b1;
+      flush_in_walk = 1'b1;
+      $display("NOTE cycle %0d: flush written during the reset or walk", now);
+      return;
+    end
     flush_boundary_edge = now + 2;
     flush_one_until = now + WALK;
     flush_zero_from = now + FLUSH_LIMIT;
@@ -2480,6 +2501,183 @@ module acn_tb;
     set_enable(1'b1);
   endtask
 
+  // CONTENTION AND WALK FLUSH
+  // Every subset of two or more ports holds a new bank 0 region at its pins in every cycle, at threshold 4095
+  // so that nothing posts. Once the coalescing entries are full the bank takes one update a cycle, and the
+  // round-robin order must share those grants evenly among the ports that want them.
+  task automatic test_contention();
+    localparam int Settle = 40;
+    int unsigned counts_before[4];
+    int unsigned taken[4];
+    int total;
+    int members;
+    string ports;
+    string shares;
+    start(4095);
+    set_mode(0, MODE_LOOSE);
+    for (int subset = 3; subset < 16; subset++) begin
+      members = $countones(4'(subset));
+      if (members < 2) continue;
+      ports = "";
+      for (int p = 0; p < 4; p++) if (subset[p]) ports = {ports, ports == "" ? "" : ",", $sformatf("%0d", p)};
+
+      for (int t = 0; t < Settle + SHARE_WINDOW; t++) begin
+        if (t == Settle) counts_before = accepted_count;
+        for (int p = 0; p < 4; p++) if (subset[p] && port_queue[p].size() < 3) send(p, fresh_region(0));
+        @(negedge core_clk);
+      end
+      total = 0;
+      shares = "";
+      for (int p = 0; p < 4; p++) begin
+        taken[p] = accepted_count[p] - counts_before[p];
+        total += taken[p];
+        if (subset[p]) shares = {shares, shares == "" ? "" : ", ", $sformatf("%0d", taken[p])};
+      end
+      $display("NOTE cycle %0d: ports %s on bank 0 took %s transfers in %0d cycles", cycle, ports, shares,
+               SHARE_WINDOW);
+
+      // One grant a cycle, spread evenly
+      check(total >= SHARE_WINDOW - 2 && total <= SHARE_WINDOW + 2,
+            $sformatf("ports %s on bank 0: %0d transfers in %0d cycles", ports, total, SHARE_WINDOW));
+      for (int p = 0; p < 4; p++)
+        if (subset[p])
+          check(taken[p] * members >= total - SHARE_TOLERANCE * members &&
+                taken[p] * members <= total + SHARE_TOLERANCE * members,
+                $sformatf("ports %s on bank 0: port %0d took %0d of %0d transfers, an even share is %0.1f", ports,
+                          p, taken[p], total, real'(total) / members));
+      ports_idle();
+      cycles(20);
+      check_statistics($sformatf("contention of ports %s", ports));
+    end
+  endtask
+
+  // The handshake must fall on a cfg_clk edge, and the valids rise before the cfg_clk edge two cycles ahead
+  task automatic write_on_edge(longint target, logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    if (cycle > target - 3 || target % 2 != 0) fail($sformatf("bench: no write can meet edge %0d", target));
+    while (cycle < target - 3) @(negedge core_clk);
+    axi_write(address, data, 4'hF, response);
+    check(axi_write_edge == target, $sformatf("bench: write handshake on %0d, meant for %0d", axi_write_edge,
+                                              target));
+  endtask
+
+  // STATUS read with INIT_BUSY held to the walk: 1 up to the edge that ends it, 0 after
+  task automatic read_status_walk(longint release_edge, output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+    if (axi_read_edge <= release_edge + WALK)
+      check(status[0] == 1'b1, $sformatf("INIT_BUSY 0 on E0+%0d, before the walk ended",
+                                         axi_read_edge - release_edge));
+    else
+      check(status[0] == 1'b0, $sformatf("INIT_BUSY 1 on E0+%0d, after the walk ended",
+                                         axi_read_edge - release_edge));
+  endtask
+
+  // First edge from which every port is ready, and whether every port took a request on it
+  task automatic watch_open(longint from, output longint open_edge, output bit all_took);
+    int unsigned counts_before[4];
+    open_edge = -1;
+    all_took = 1'b0;
+    while (cycle < from || req_ready !== 4'hF) begin
+      @(negedge core_clk);
+      if (cycle > from + 600) return;
+    end
+    open_edge = cycle;
+    counts_before = accepted_count;
+    @(negedge core_clk);
+    all_took = 1'b1;
+    for (int p = 0; p < 4; p++) if (accepted_count[p] == counts_before[p]) all_took = 1'b0;
+  endtask
+
+  // FLUSH with ENABLE written on each edge from E0+115 to E0+130, where E0 is the first edge at which a core
+  // reset of one to three cycles is sampled high. cfg_clk edges are the even edges, so an odd offset needs E0
+  // between two of them. The walk completes a flush written up to its last edge (E0+128) and the ports open
+  // by E0+134. A later write runs a flush of its own.
+  task automatic test_walk_flush();
+    localparam int FirstOffset = 115;
+    localparam int LastOffset = 130;
+    int length;
+    bit in_walk;
+    bit all_took;
+    longint release_edge;
+    longint write_edge;
+    longint open_edge;
+    longint busy_edge;
+    longint first_ready;
+    logic [31:0] status;
+    string label;
+    start(6);
+    build_pools(24);
+    for (int offset = FirstOffset; offset <= LastOffset; offset++) begin
+      length = 1 + offset % 3;
+      in_walk = offset <= WALK;
+      while ((cycle + 1 + length) % 2 != offset % 2) @(negedge core_clk);
+      core_reset(length);
+      release_edge = cycle;
+      if (release_edge % 2 == 0) label = $sformatf("flush written on E0+%0d, E0 on a cfg_clk edge", offset);
+      else label = $sformatf("flush written on E0+%0d, E0 between cfg_clk edges", offset);
+
+      // Requests wait at every port through the walk, four banks in every cycle
+      for (int i = 0; i < 6; i++) for (int p = 0; p < 4; p++) send(p, pick((p + i) % 4, 6));
+      read_status_walk(release_edge, status);
+      check(reset_release_edge == release_edge, $sformatf("bench: E0 at %0d, reset released for %0d",
+                                                          reset_release_edge, release_edge));
+
+      // Ports and FLUSH_BUSY, watched from before the write
+      busy_edge = -1;
+      fork
+        watch_open(release_edge + (in_walk ? WALK : offset + 2), open_edge, all_took);
+        begin
+          write_on_edge(release_edge + offset, ADDR_CONTROL, 32'h3);
+          write_edge = axi_write_edge;
+          do begin
+            read_status_walk(release_edge, status);
+            if (!status[1]) busy_edge = axi_read_edge;
+          end while (busy_edge < 0 && cycle < write_edge + 600);
+        end
+      join
+      first_ready = ports_open_edge;
+      if (in_walk) begin
+        $display("NOTE cycle %0d: %s: ports opened on E0+%0d, FLUSH_BUSY read 0 on E0+%0d", cycle, label,
+                 open_edge - release_edge, busy_edge - release_edge);
+        check(open_edge >= 0 && open_edge - release_edge <= REOPEN_LIMIT,
+              $sformatf("%s: ports opened on E0+%0d, later than E0+%0d", label, open_edge - release_edge,
+                        REOPEN_LIMIT));
+        check(busy_edge >= 0 && busy_edge - release_edge <= REOPEN_LIMIT + 16,
+              $sformatf("%s: FLUSH_BUSY read 1 until E0+%0d", label, busy_edge - release_edge));
+      end else begin
+        $display("NOTE cycle %0d: %s: ports first ready on E0+%0d, open after the flush on E0+%0d", cycle, label,
+                 first_ready - release_edge, open_edge - release_edge);
+        $display("NOTE cycle %0d: %s: FLUSH_BUSY read 0 on E0+%0d", cycle, label, busy_edge - release_edge);
+        check(open_edge >= 0 && open_edge - write_edge <= FLUSH_LIMIT + 4,
+              $sformatf("%s: ports opened %0d cycles after the write", label, open_edge - write_edge));
+        check(busy_edge >= 0 && busy_edge - write_edge <= FLUSH_LIMIT + 8,
+              $sformatf("%s: FLUSH_BUSY read 1 for %0d cycles after the write", label, busy_edge - write_edge));
+      end
+      check(all_took, $sformatf("%s: a waiting port took no request when the ports opened", label));
+
+      // No second walk: traffic flows, then counts and records against the model
+      expect_no_stall = 1'b1;
+      spread_traffic(300, 6);
+      expect_no_stall = 1'b0;
+      drain();
+      check_statistics(label);
+      spread_traffic(200, 6);
+      drain();
+      check_statistics({label, ", later traffic"});
+    end
+  endtask
+
+  // A run takes one test or a list, as in +test=merge,contention
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
     errors = 0;
     checks = 0;
@@ -2503,21 +2701,30 @@ module acn_tb;
     read_expect.valid = 1'b0;
     $display("NOTE test %s seed %0d core_clk period %0.3f ns", test_name, seed, period_ns);
     reset_all();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "sameset": test_sameset();
-      "threshold": test_threshold();
-      "merge": test_merge();
-      "flush": test_flush();
-      "enable": test_enable();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "queue_full": test_queue_full();
-      "errors": test_errors();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        drain();
+        check_statistics(tests[i - 1]);
+      end
+      case (tests[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "sameset": test_sameset();
+        "threshold": test_threshold();
+        "merge": test_merge();
+        "flush": test_flush();
+        "enable": test_enable();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "queue_full": test_queue_full();
+        "errors": test_errors();
+        "random": test_random();
+        "contention": test_contention();
+        "walk_flush": test_walk_flush();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     drain();
     check_statistics("final");
     $display("NOTE %0d checks, %0d request transfers, %0d records", checks, handshakes, records_count);
