@@ -13,12 +13,13 @@ Clocks
 * ``cfg_clk`` is half of ``core_clk`` (500 or 550 MHz), divided from ``core_clk`` by the top. Its rising edges must fall on every other
   ``core_clk`` rising edge, because paths between the two clocks are timed at one ``core_clk`` period and
   have no synchronizer. The block's ``cfg_clk`` tree is balanced to the ``core_clk`` insertion delay at
-  the crossing registers, so the top must deliver the two clocks to the block's pins in phase.
+  the crossing registers, so the top must deliver the two clocks to the block's pins in phase, within the
+  phase error that the table below allows.
 * In the shift mode both pins carry the 100 MHz shift clock in phase.
 
 The insertion delays below are the mean arrival at the registers, from each grade's routed and extracted base
-revision of release 1.2, with its spare cells, by the project's skew script. Revision B keeps the same tree, and its own check holds every sink's
-arrival to the base's within 5 ps (2 ps or less was measured).
+revision of release 1.4, by the project's skew script (``make skew``). Revision B keeps the same tree, and its
+own check holds every sink's arrival to the base's within 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -29,23 +30,62 @@ arrival to the base's within 5 ps (2 ps or less was measured).
      - 1.1 GHz, SS
      - 1.1 GHz, FF
    * - ``core_clk`` registers
-     - 351.9 ps
-     - 195.4 ps
-     - 235.1 ps
-     - 147.3 ps
+     - 372.8 ps
+     - 197.7 ps
+     - 299.5 ps
+     - 168.5 ps
    * - ``cfg_clk`` registers
-     - 370.5 ps
-     - 188.8 ps
-     - 229.6 ps
-     - 127.3 ps
+     - 332.2 ps
+     - 168.4 ps
+     - 312.6 ps
+     - 161.7 ps
    * - macro clock pins, ahead of the ``core_clk`` mean
-     - 29.6 to 41.3 ps
-     - 15.6 to 24.3 ps
-     - 32.2 to 48.3 ps
-     - 15.6 to 29.7 ps
+     - 27.2 to 61.4 ps
+     - 10.7 to 33.7 ps
+     - 37.7 to 45.2 ps
+     - 16.7 to 26.8 ps
 
-The 1.1 GHz grade's tree is built of SLVT buffers, so its insertion delay is about a third shorter. A top
-that carries both grades must balance to the grade that it places.
+The 1.1 GHz grade's tree takes SLVT buffers, so its insertion delay is about a fifth shorter. A top that
+carries both grades must balance to the grade that it places.
+
+The paths between ``cfg_clk`` and ``core_clk`` are internal, so the hand-off Liberty, which models the port
+arcs alone, gives the top no limit for them. The table below gives how far ``cfg_clk`` may reach its pin
+after (late) or before (early) the ``core_clk`` edge that it must meet, with the block's own 30 ps setup and
+8 ps hold uncertainty already taken. It is the worst crossing slack in each direction, at SS and at FF, over
+the base and revision B of each grade and over the compact derivative for 1.0 GHz, measured by the project's
+script (``make clock-phase``) on the layout and parasitics of each configuration's sign-off run of release 1.4.
+Late ``cfg_clk`` costs setup on the paths into ``core_clk`` and hold on the paths out of it, early the reverse.
+The top's own skew and jitter between the two pins must fit inside these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SS, late
+     - SS, early
+     - FF, late
+     - FF, early
+   * - 1.0 GHz base and revision B
+     - 36.9 ps
+     - 101.1 ps
+     - 49.7 ps
+     - 41.9 ps
+   * - compact derivative
+     - 63.1 ps
+     - 93.6 ps
+     - 32.3 ps
+     - 33.7 ps
+   * - 1.1 GHz base and revision B
+     - 49.3 ps
+     - 104.1 ps
+     - 40.6 ps
+     - 43.3 ps
+
+Late ``cfg_clk`` is bound at SS by setup from THRESHOLD's register into the update pipelines and at FF by
+hold from the control's flush answer, or at 1.1 GHz from the queue level, into the CSR. Early ``cfg_clk`` is
+bound by hold from THRESHOLD's register into the update pipelines at FF. The metal change's new crossing paths,
+from PORT_DISABLE to the ports, keep more than 90 ps of hold at FF and 150 ps of setup at SS by the ECO's
+own report, so they set none of these figures.
 
 A top that balances its own registers to the block should use these figures or the Liberty views, whose
 clock-to-output and setup arcs already carry the tree.
@@ -118,21 +158,41 @@ static drop from those points, with 3 mW for each of its 18 macros, and leaves 1
 M8 and M9. A top whose M8 pitch or alignment differs must repeat the block's drop analysis.
 
 The 1.1 GHz grade draws 3.3 mW a macro and 186 mW in all in the workload, against 169 mW at 1.0 GHz, on the
-same grid. With release 1.2's spare cells its drops are 1.99% on VDD, worst at the clock buffer of bank 3's
-count macro ``u_bank_3.u_count1``, and 2.26% on VSS, worst at the clock buffer of the queue macro
-``u_ntf_queue.u_queue1``, both above the 2% aim. A top that places the 1.1 GHz grade therefore has 0.74% of the
-3% limit left for its own M8 and M9 on VSS, and 1.01% on VDD. Both peaks lie at macro clock buffers that stand between a
-macro's halo and the first core M5 strap, where the rails are fed from one side only. A build of the 1.1 GHz
-base with each of those buffers on the nearest strap pair read 1.86% on VDD and 1.81% on VSS, but that change
-is not in release 1.2's layouts. The compact derivative has it from the start, and drops 1.11% on VDD and
-1.67% on VSS in its own slot's M8 phase. The metal change of the per-port disables leaves the grid as it is.
+same grid. The drops of release 1.4's layouts come from their sign-off runs. The metal change of the
+per-port disables leaves the grid as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+     - left to the top of the 3% limit
+   * - 1.0 GHz base and revision B
+     - 1.63%
+     - 1.95%
+     - 1.05%
+   * - 1.1 GHz base
+     - 1.95%
+     - 2.10%
+     - 0.90%
+   * - compact derivative, in its own slot's M8 phase
+     - 1.08%
+     - 1.68%
+     - 1.32%
+
+The 1.1 GHz grade's VSS drop lies above the 2% aim. The peaks of the released outline stand at the clock
+buffers of bank 3's tag macro ``u_bank_3.u_tag0`` (VDD) and of the queue macro ``u_ntf_queue.u_queue1``
+(VSS), which stand between a macro's halo and the first core M5 strap, where the rails are fed from one side
+only. The compact derivative places each of those buffers on the nearest strap pair. The released outline's
+layouts do not, because release 1.4 was laid out for the RTL mends alone.
 
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``core_clk``
 registers and chain 15 holds the ``cfg_clk`` registers, so no chain changes clock. From release 1.2 the chains
-also hold the 108 spare flops (11,470 flops in all), and the chain order delivered with the views lists them. ``scan_en`` is 1 in the
+also hold the 108 spare flops (11,471 flops in all), and the chain order delivered with the views lists them. ``scan_en`` is 1 in the
 shift mode and 0 otherwise. The scan flops have no reset.
 
 Revision B

@@ -20,7 +20,10 @@ proc worst {side from to} {
     if {[llength $ends] == 0} {
         error "no $side path from $from to $to"
     }
-    return [get_property [lindex $ends 0] slack]
+    set end [lindex $ends 0]
+    puts [format "%s %s %s to %s: %+.1f ps, %s to %s" $::corner $side $from $to [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    return [get_property $end slack]
 }
 set setup_in [worst max cfg_clk core_clk]
 set hold_in [worst min cfg_clk core_clk]

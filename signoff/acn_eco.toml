@@ -46,8 +46,9 @@ except = ["input*", "output*"]
 reason = "the port buffers (input*, output*) of request ports 2 and 3 follow their pins to the north edge"
 
 # CHANGE LIMIT
-# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved: 1,862 of
-# the 62,081 in the routed base, spare cells included.
+# At most 3% of the base's placed instances, fill aside, may be added, removed, resized or moved, spare
+# cells included. The bound is 3% of the 62,081 of release 1.2's routed base. Release 1.4's base holds 63,341
+# by our own count, so the bound stays below 3% of it.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
