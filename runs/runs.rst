@@ -344,3 +344,33 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,000
      - Compact derivative at 64%
+   * - mended RTL, first layouts of all ten configurations
+     - 29e102a
+     - GDS; sign-off timing alone on the 1.0 GHz base (FAIL, hold at FF -1.2 ps on ``scan_in[7]``)
+     - +36.9 (1.0 GHz base)
+     - 0
+     - -1.2 (FF)
+     - 0
+     - 0
+     - 13,972
+     - Crossbar round-robin and the flush on the walk's last edge
+   * - mended RTL, extracted routes repaired to 10 ps of hold
+     - 04eb099
+     - GDS; sign-off timing alone on both grades' base and revision B (PASS)
+     - +36.9 (1.0 GHz base), +30.0 (1.1 GHz base)
+     - 0
+     - +11.0 (1.0 GHz base, FF)
+     - 0
+     - 0
+     - 14,056
+     - Crossbar round-robin and the flush on the walk's last edge
+   * - release 1.4, full runs
+     - 509b209
+     - full runs with ``--record`` in clean checkouts (PASS: ``acn``, ``acn_eco``, ``acn_1100``, ``acn_1100_eco``, ``acn_compact``, ``acn_metal``; four metal changes not finished or not run)
+     - +36.9, +30.4, +30.0, +18.6, +46.6, +35.8
+     - 0
+     - +11.0, +9.9, +12.0, +12.0, +11.6, +10.5 (FF)
+     - 0
+     - 0
+     - 14,056 (released outline)
+     - Crossbar round-robin and the flush on the walk's last edge
