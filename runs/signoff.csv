@@ -63,18 +63,18 @@ acn_1100_eco_metal,wire_length_um,475955
 acn_1100_metal,bench_latency_cycles,9
 acn_1100_metal,bench_notifications_per_cycle,1
 acn_1100_metal,bench_updates_per_cycle,4
-acn_1100_metal,cell_area_um2,8801.26
+acn_1100_metal,cell_area_um2,8806.16
 acn_1100_metal,core_area_um2,24905.9
 acn_1100_metal,die_area_um2,25257.9
 acn_1100_metal,excepted_endpoints,0
 acn_1100_metal,exceptions,2
-acn_1100_metal,hold_slack_ns,0.008197
+acn_1100_metal,hold_slack_ns,0.012029
 acn_1100_metal,period_ns,0.909
-acn_1100_metal,power_mw,186.275
-acn_1100_metal,setup_slack_ns,0.065021
-acn_1100_metal,synth_cells,47535
-acn_1100_metal,timed_endpoints,48918
-acn_1100_metal,wire_length_um,465305
+acn_1100_metal,power_mw,185.912
+acn_1100_metal,setup_slack_ns,0.029953
+acn_1100_metal,synth_cells,47879
+acn_1100_metal,timed_endpoints,48922
+acn_1100_metal,wire_length_um,465117
 acn_compact,bench_latency_cycles,9
 acn_compact,bench_notifications_per_cycle,1
 acn_compact,bench_updates_per_cycle,4
@@ -93,18 +93,18 @@ acn_compact,wire_length_um,431665
 acn_compact_metal,bench_latency_cycles,9
 acn_compact_metal,bench_notifications_per_cycle,1
 acn_compact_metal,bench_updates_per_cycle,4
-acn_compact_metal,cell_area_um2,8792.06
+acn_compact_metal,cell_area_um2,8857.36
 acn_compact_metal,core_area_um2,21756.6
 acn_compact_metal,die_area_um2,22085.8
 acn_compact_metal,excepted_endpoints,0
 acn_compact_metal,exceptions,2
-acn_compact_metal,hold_slack_ns,0.007929
+acn_compact_metal,hold_slack_ns,0.011612
 acn_compact_metal,period_ns,1
-acn_compact_metal,power_mw,169.254
-acn_compact_metal,setup_slack_ns,0.072588
-acn_compact_metal,synth_cells,47383
-acn_compact_metal,timed_endpoints,48918
-acn_compact_metal,wire_length_um,439110
+acn_compact_metal,power_mw,169.363
+acn_compact_metal,setup_slack_ns,0.046064
+acn_compact_metal,synth_cells,47652
+acn_compact_metal,timed_endpoints,48922
+acn_compact_metal,wire_length_um,433030
 acn_eco,bench_latency_cycles,9
 acn_eco,bench_notifications_per_cycle,1
 acn_eco,bench_updates_per_cycle,4
@@ -124,18 +124,18 @@ acn_eco,wire_length_um,468125
 acn_eco_metal,bench_latency_cycles,9
 acn_eco_metal,bench_notifications_per_cycle,1
 acn_eco_metal,bench_updates_per_cycle,4
-acn_eco_metal,cell_area_um2,8767.93
+acn_eco_metal,cell_area_um2,8842.67
 acn_eco_metal,core_area_um2,24905.9
 acn_eco_metal,die_area_um2,25257.9
 acn_eco_metal,excepted_endpoints,0
 acn_eco_metal,exceptions,2
-acn_eco_metal,hold_slack_ns,0.009651
+acn_eco_metal,hold_slack_ns,0.01049
 acn_eco_metal,period_ns,1
-acn_eco_metal,power_mw,169.336
-acn_eco_metal,setup_slack_ns,0.019415
-acn_eco_metal,synth_cells,47383
-acn_eco_metal,timed_endpoints,48918
-acn_eco_metal,wire_length_um,477361
+acn_eco_metal,power_mw,169.295
+acn_eco_metal,setup_slack_ns,0.029505
+acn_eco_metal,synth_cells,47652
+acn_eco_metal,timed_endpoints,48922
+acn_eco_metal,wire_length_um,469592
 acn_metal,bench_latency_cycles,9
 acn_metal,bench_notifications_per_cycle,1
 acn_metal,bench_updates_per_cycle,4
