@@ -48,18 +48,18 @@ acn_1100_eco,wire_length_um,474672
 acn_1100_eco_metal,bench_latency_cycles,9
 acn_1100_eco_metal,bench_notifications_per_cycle,1
 acn_1100_eco_metal,bench_updates_per_cycle,4
-acn_1100_eco_metal,cell_area_um2,8801.26
+acn_1100_eco_metal,cell_area_um2,8806.16
 acn_1100_eco_metal,core_area_um2,24905.9
 acn_1100_eco_metal,die_area_um2,25257.9
 acn_1100_eco_metal,excepted_endpoints,0
 acn_1100_eco_metal,exceptions,2
-acn_1100_eco_metal,hold_slack_ns,0.008196
+acn_1100_eco_metal,hold_slack_ns,0.012029
 acn_1100_eco_metal,period_ns,0.909
-acn_1100_eco_metal,power_mw,186.327
-acn_1100_eco_metal,setup_slack_ns,0.021531
-acn_1100_eco_metal,synth_cells,47535
-acn_1100_eco_metal,timed_endpoints,48918
-acn_1100_eco_metal,wire_length_um,475955
+acn_1100_eco_metal,power_mw,185.971
+acn_1100_eco_metal,setup_slack_ns,0.019488
+acn_1100_eco_metal,synth_cells,47879
+acn_1100_eco_metal,timed_endpoints,48922
+acn_1100_eco_metal,wire_length_um,476023
 acn_1100_metal,bench_latency_cycles,9
 acn_1100_metal,bench_notifications_per_cycle,1
 acn_1100_metal,bench_updates_per_cycle,4
