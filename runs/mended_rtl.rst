@@ -132,7 +132,8 @@ Sign-off runs
 Each configuration ran ``signoff run --record -j 3`` in a clean checkout of 509b209 inside the project's
 folder, so that the lock was compared, on the build of that commit. Up to four ran side by side, started
 apart so that at most two were in their first half hour. Used memory reached 46.8 of 47 GB once, with four
-runs and the views being written, and 45.5 GB once more, so four at a time is the limit of this machine. A first start
+runs and the views being written, and four with two in their first half hour ran out of memory once (below),
+so a fourth run is started only when the other three are past their first half hour. A first start
 of the compact base read a GDS that a stopped make had left behind its DEF, and failed LVS (8,970 cells
 differ); the GDS was made again and the run started over. The metal change's new crossing paths were taken
 from the ECO's own report.
@@ -145,6 +146,10 @@ from the ECO's own report.
    SIGNOFF PASS acn_1100_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS acn_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS acn_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_1100_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_1100_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acn_compact_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +189,39 @@ from the ECO's own report.
      - +30.7, +18.8, +10.5 ps
      - 1.63%, 1.95%
      - 80 minutes
+   * - ``acn_eco_metal``
+     - +29.5 ps
+     - +27.4, +18.2, +10.5 ps
+     - 1.63%, 1.95%
+     - 76 minutes
+   * - ``acn_1100_metal``
+     - +30.0 ps
+     - +30.1, +18.1, +12.0 ps
+     - 1.95%, 2.10%
+     - 63 minutes
+   * - ``acn_1100_eco_metal``
+     - +19.5 ps
+     - +30.1, +18.1, +12.0 ps
+     - 1.96%, 2.10%
+     - 57 minutes
+   * - ``acn_compact_metal``
+     - +46.1 ps
+     - +30.1, +17.7, +11.6 ps
+     - 1.08%, 1.68%
+     - 66 minutes
+
+The first full run of ``acn_1100_eco_metal`` failed its routing check. Four runs were side by side, two of
+them in their first half hour, and the system stopped one tile of the router's rule check when memory ran
+out. Every other check of that run passed, with the figures above. The run was repeated beside two others,
+both past their first half hour, and passed.
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 452 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 83 STEP 2428 ;; see .../routing/tile17.log
+   Out of memory: Killed process 7048 (openroad.bin) total-vm:8248412kB, anon-rss:7830256kB
+
+Against its start, each metal change moved setup at SS by -1.1 to +0.9 ps and hold at FF by -0.5 to +0.6 ps.
 
 Against release 1.2's layouts, setup at SS rose on the 1.0 GHz base (+32.8 to +36.9 ps) and fell on the
 1.1 GHz base (+65.5 to +30.0 ps), and hold at FF rose on every layout (+8.4 to +11.0 ps on the 1.0 GHz base)
@@ -192,10 +230,26 @@ the 1.0 GHz base from 57.7 to 79.5 ps at SS, 0.5 ps inside the target: one macro
 register mean by 61.4 ps. Revision B's ECO changed 185 instances at 1.0 GHz and 216 at 1.1 GHz (0.29% and
 0.35%), and sign-off counted 201 and 240 against its goals.
 
-Not run or not checked
-----------------------
+Release bars
+------------
 
-- ``acn_eco_metal`` and ``acn_compact_metal`` had passed 24 checks and were in the clock check when work
-  stopped, so they have no verdict; ``acn_1100_metal`` and ``acn_1100_eco_metal`` were not started. Their
-  layouts passed our own checks, and the two-step proof of each metal change ended EQUIVALENT.
-- The release bars (``--release``) were not run on any configuration of release 1.4.
+``signoff run --release -j 3`` then ran in clean checkouts inside the project's folder, with the lock
+compared, on the same build of 509b209: the six configurations recorded first in a checkout of 6b796be,
+and the four metal changes in a checkout of 755c924, which adds their records. The commits after 509b209
+change documents, records, pictures and comments only. Each run held its figures to the row of its full
+run (the record check) and found nothing open.
+
+.. code-block:: text
+
+   SIGNOFF PASS acn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_1100_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS acn_compact_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4 is declared on these ten runs.

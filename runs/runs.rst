@@ -366,10 +366,20 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - Crossbar round-robin and the flush on the walk's last edge
    * - release 1.4, full runs
      - 509b209
-     - full runs with ``--record`` in clean checkouts (PASS: ``acn``, ``acn_eco``, ``acn_1100``, ``acn_1100_eco``, ``acn_compact``, ``acn_metal``; four metal changes not finished or not run)
-     - +36.9, +30.4, +30.0, +18.6, +46.6, +35.8
+     - full runs with ``--record`` in clean checkouts (PASS: ``acn``, ``acn_eco``, ``acn_1100``, ``acn_1100_eco``, ``acn_compact``, ``acn_metal``, ``acn_eco_metal``, ``acn_1100_metal``, ``acn_1100_eco_metal``, ``acn_compact_metal``; a first run of ``acn_1100_eco_metal`` failed its routing check when memory ran out)
+     - +36.9, +30.4, +30.0, +18.6, +46.6, +35.8, +29.5, +30.0, +19.5, +46.1
      - 0
-     - +11.0, +9.9, +12.0, +12.0, +11.6, +10.5 (FF)
+     - +11.0, +9.9, +12.0, +12.0, +11.6, +10.5, +10.5, +12.0, +12.0, +11.6 (FF)
+     - 0
+     - 0
+     - 14,056 (released outline)
+     - Crossbar round-robin and the flush on the walk's last edge
+   * - release 1.4, the release bars
+     - 6b796be, 755c924
+     - ``--release`` in clean checkouts on the build of 509b209 (all ten PASS)
+     - as the full runs
+     - 0
+     - as the full runs
      - 0
      - 0
      - 14,056 (released outline)

@@ -18,14 +18,16 @@ Every base carries spare cells, and on each of the four a metal-only change adds
 at 64% (die 22,086 um2, 12.6% below the released 25,258 um2), with its own metal change. That makes ten
 configurations.
 
-**Release 1.4 is not yet signed off in full.** It mends two defects of the RTL that showed at the pins: the
-crossbar's priority passed over idle ports, so contending ports were not served in turn, and a flush written
-on the last edge of the initialization walk ran a second walk. The mends change the RTL of every
+**Release 1.4 is signed off in all ten configurations.** It mends two defects of the RTL that showed at
+the pins: the crossbar's priority passed over idle ports, so contending ports were not served in turn, and a
+flush written on the last edge of the initialization walk ran a second walk. The mends change the RTL of every
 configuration (commit ae5e3cd), so all ten were laid out again, and the flow and revision B's ECO each gained
 one fix on the way ([runs/mended_rtl.rst](runs/mended_rtl.rst)). The layouts and figures below come from the
-build of commit 509b209; the commits after it change documents, records and comments only. Full sign-off runs with `--record`, in clean checkouts of 509b209 inside the project's
-folder with the lock compared, gave SIGNOFF PASS for `acn`, `acn_eco`, `acn_1100`, `acn_1100_eco`, `acn_compact` and `acn_metal`. The other four metal changes have no finished sign-off run of release 1.4: `acn_eco_metal` and `acn_compact_metal` were in their last check when work stopped, and `acn_1100_metal` and `acn_1100_eco_metal` were not started. Their layouts, own checks and views are made, and the flow figures stand in their columns. The release bars
-(`--release`) have not been run on release 1.4, so it is not declared.
+build of commit 509b209; the commits after it change documents, records and comments only. Full sign-off
+runs with `--record`, in clean checkouts of 509b209 inside the project's folder with the lock compared, gave
+SIGNOFF PASS for every configuration. The release bars (`--release`) then ran on all ten, in clean checkouts of
+6b796be and 755c924 inside the project's folder on the same build, with the lock compared and each
+run's figures held to its record: every one gave SIGNOFF PASS, so release 1.4 is declared.
 
 Releases 1.2 and 1.3 were signed off and declared on the RTL before the mends. Checking out 5d3b65a rebuilds
 their ten layouts, and [runs/metal_eco.rst](runs/metal_eco.rst) and [runs/compact.rst](runs/compact.rst) hold
@@ -34,8 +36,7 @@ their runs. Figures that rest on the macro's typical-only Liberty are estimates.
 ## Targets and results
 
 Sign-off figures are from full sign-off runs with `--record` (SS, 0.63 V, 100 C for setup), one for each
-configuration, on the build of commit 509b209; own checks ran on the same layouts. A column marked "not run"
-has no sign-off run of release 1.4 yet, and its own checks and flow figures are given alone.
+configuration, on the build of commit 509b209; own checks ran on the same layouts.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
@@ -70,14 +71,14 @@ with the patched RTL as the reference.
 
 | target | requirement | 1.0 GHz base | 1.0 GHz revision B | 1.1 GHz base | 1.1 GHz revision B | run |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** | not finished | not run | not run | sign-off |
-| setup at SS, hold at FF, IR | as the start's | +35.8 ps, +10.5 ps (+18.8 ps at TT), VDD 1.63%, VSS 1.95% | flow: +17.2 ps, +10.7 ps | flow: +20.8 ps, +12.5 ps | flow: +14.9 ps, +12.5 ps | sign-off, or the flow's own report |
-| metal only | no instance added, removed, moved or resized | 51 spares used; 0 cells added, removed, resized or moved, 84 nets routed again | 51 spares; 0 cells changed, 84 nets | 51 spares; 0 cells changed, 83 nets | 51 spares; 0 cells changed, 83 nets | ECO script, sign-off frozen on the 1.0 GHz base |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | **PASS** | sign-off |
+| setup at SS, hold at FF, IR | as the start's | +35.8 ps, +10.5 ps (+18.8 ps at TT), VDD 1.63%, VSS 1.95% | +29.5 ps, +10.5 ps (+18.2 ps at TT), VDD 1.63%, VSS 1.95% | +30.0 ps, +12.0 ps (+18.1 ps at TT), VDD 1.95%, VSS 2.10% | +19.5 ps, +12.0 ps (+18.1 ps at TT), VDD 1.96%, VSS 2.10% | sign-off |
+| metal only | no instance added, removed, moved or resized | 51 spares used; 0 cells added, removed, resized or moved, 84 nets routed again | 51 spares; 0 cells changed, 84 nets | 51 spares; 0 cells changed, 83 nets | 51 spares; 0 cells changed, 83 nets | ECO script, sign-off frozen |
 | masks | as few as the change allows | M1 to M7 and their cuts | same | same | same | [runs/metal_eco.rst](runs/metal_eco.rst) |
 | new paths, setup at SS | as the start's | +280.8 ps | +336.7 ps | +180.9 ps | +204.2 ps | ECO report |
 | new paths, hold at FF | as the start's | +34.0 ps | +31.7 ps | +32.1 ps | +30.4 ps | ECO report |
-| equivalence | equal to the patched RTL | proved in two steps | proved | proved | proved | own proof ; sign-off equiv on the 1.0 GHz base |
-| bench | the patched bench's runs pass, on the RTL and on the changed netlists | 12 of 12 on the patched RTL ; sign-off gatesim on the changed netlist | not run on the netlist | 12 of 12 on the patched RTL | not run on the netlist | sign-off bench, gatesim |
+| equivalence | equal to the patched RTL | proved in two steps | proved | proved | proved | own proof, sign-off equiv |
+| bench | the patched bench's runs pass, on the RTL and on the changed netlists | 12 of 12 on the patched RTL and on the changed netlist | same | same | same | sign-off bench, gatesim |
 | coverage, mutants | as the base | 100%, 100%; 97%, 90% | same RTL | same | same | sign-off function checks |
 | own checks | scan, reset, skew, utilization, SLVT, pins, spares | pass | pass | pass | pass | own checks |
 
@@ -88,18 +89,18 @@ The compact derivative. Its targets are the base revision's, with the die goal o
 
 | target | requirement | compact base | compact base with the metal change | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** | not finished | sign-off |
-| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +46.6 ps | flow: +38.0 ps | sign-off, or the flow's own report |
-| hold | SS and FF, 8 ps uncertainty | +30.1 ps at SS, +11.6 ps at FF (+17.7 ps at TT) | flow: +12.0 ps at FF | sign-off, or the flow's own report |
-| port budgets, shift mode, cfg_clk | as the base revision | met | not run | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | sign-off |
+| core_clk setup | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +46.6 ps | +46.1 ps | sign-off |
+| hold | SS and FF, 8 ps uncertainty | +30.1 ps at SS, +11.6 ps at FF (+17.7 ps at TT) | +30.1, +11.6 ps (+17.7 ps at TT) | sign-off |
+| port budgets, shift mode, cfg_clk | as the base revision | met | met | sign-off |
 | die | at most 22,200 um2 | 116.86 x 189.00 um, 22,086 um2 | same | sign-off goal |
 | utilization | 63.5% to 66% for the compact outline | 64.6% (spares 90.0 um2 of it) | 64.6% | own check |
 | outline, pin sides | 1.6:1, long side north-south; base revision's edges and order | 1.617:1; 264 west, 66 east, 143 south | same | own check |
 | loop channels | at least 15.5 um | 16.26 um at the narrowest | same | own check |
 | SLVT | at most 28% of cells | 6.5% | 6.5% | own check |
 | clock skew | 80 ps | 63.3 ps at SS, 45.1 ps at FF over all sinks | 63.3, 45.1 ps | own check |
-| static IR drop | 3% per rail, 3 mW per macro, in the compact slot's M8 phase | VDD 1.08%, VSS 1.68% (aim 2%) | not run | sign-off |
-| DRC, LVS, routing | clean, M1 to M7 | 0 router violations, DRC and LVS pass | 0 router violations | sign-off, or the ECO script |
+| static IR drop | 3% per rail, 3 mW per macro, in the compact slot's M8 phase | VDD 1.08%, VSS 1.68% (aim 2%) | VDD 1.08%, VSS 1.68% | sign-off |
+| DRC, LVS, routing | clean, M1 to M7 | 0 router violations, DRC and LVS pass | same | sign-off |
 | scan | 16 chains, shift through each | 11,471 flops, each in its place in its chain | same chains | own check |
 | spare cells | every spare of its type, in its place | 686, unused | 51 used | own check |
 | metal only | no instance added, moved or resized | not applicable | 51 spares, 84 nets | ECO script |
@@ -117,7 +118,8 @@ Closed in release 1.4:
   macro places and spare islands; revision B's ECO now gives the free cells of request-input paths that
   repair leaves short their SLVT form (the 1.1 GHz revision B was at -7.2 ps without it), and the repair on
   the extracted routes now aims at 10 ps of hold (sign-off had found -1.2 ps at FF on a scan input);
-- SIGNOFF PASS in full runs with `--record` for `acn`, `acn_eco`, `acn_1100`, `acn_1100_eco`, `acn_compact` and `acn_metal`;
+- SIGNOFF PASS in full runs with `--record` for all ten configurations, and SIGNOFF PASS with the
+  release bars (`--release`) on all ten, so release 1.4 is declared;
 - our own checks passed on all ten layouts, each refusing its bad inputs: scan shift through every chain,
   the four-state reset simulation on the netlist and the RTL, skew, utilization, SLVT share, outline and pins,
   spares, the loop channels of the compact outline, revision B's clock tree and change count, the
@@ -133,8 +135,6 @@ Closed in release 1.4:
   full sign-off runs and our own checks.
 
 Open:
-- full sign-off runs of `acn_eco_metal`, `acn_compact_metal`, `acn_1100_metal` and `acn_1100_eco_metal` on release 1.4 (their rows in `runs/signoff.csv` are still release 1.2 and 1.3 figures);
-- the release bars (`--release`) have not been run on release 1.4, so it is not declared;
 - the 1.0 GHz base's skew is 79.5 ps at SS against the 80 ps target: the macro clock buffer of one macro
   leads the register mean by 61.4 ps, where the plan asks for about 45;
 - the grid's 2% aim: the 1.0 GHz layouts drop 1.95% on VSS, and the 1.1 GHz grade's drop is given above
