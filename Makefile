@@ -35,6 +35,12 @@ endif
 B ?= build/$(CONFIG)
 ECO := $(B)_revb
 
+# The patched sources of the metal change, and the netlist of the patched RTL for the grade, which the
+# compact derivative shares with the 1.0 GHz grade. Rules below name these folders among their
+# prerequisites, and make expands those as it reads them, so the names come first.
+PD_DIR := build/port_disable
+PD_SYNTH_DIR := $(PD_DIR)/$(if $(filter compact,$(OUTLINE)),$(TOP),$(CONFIG))
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # The main build takes the RTL's own parameter values, so that every check sees one design. The trial
 # builds below override COALESCE_ENTRIES.
@@ -344,49 +350,78 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 	fi
 
 # SIGN-OFF
-# Both revisions and their metal changes from a clean build to GDS, the sign-off command in full on each,
-# then the project's own checks on each final layout and on the hand-off views. The sign-off runs go two
-# side by side with three jobs each. On a machine of 15 cores and 47 GiB one full run took 60 to 90 minutes
-# beside other runs, and two side by side took 32 GB at the most. Most of a run is the timing audits, which
-# run on one thread each, so more jobs do not shorten it.
+# Every configuration from a clean build to GDS, the sign-off command in full on each, and the project's own
+# checks on each final layout and on the hand-off views. The configurations come in three groups: the
+# 1.0 GHz grade and the 1.1 GHz grade, each with both revisions and the metal change on each, and the compact
+# derivative with its metal change. The groups' layouts are built one after the other. Then the ten full
+# sign-off runs go two side by side with three jobs each, while the own checks and views of each group run
+# beside them. Two runs side by side took 32 GB at the most, and four started together ran the machine of
+# 47 GiB out of memory. Most of a run is the timing audits, which run on one thread each, so more jobs do
+# not shorten it.
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 3
+SIGNOFF_GROUPS := GRADE=1000 GRADE=1100 OUTLINE=compact
+SIGNOFF_CONFIGS := acn acn_eco acn_metal acn_eco_metal acn_1100 acn_1100_eco acn_1100_metal acn_1100_eco_metal \
+    acn_compact acn_compact_metal
 
-.PHONY: signoff signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
+.PHONY: signoff signoff-1000 signoff-1100 signoff-compact signoff-group signoff-layouts signoff-checks signoff-runs
+.PHONY: signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
 # Every part runs whatever the verdict of the one before, and the target fails if any part failed.
 SIGNOFF_ARGS :=
 
-signoff: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(ECO)/final/acn.gds \
+signoff:
+	@status=0; \
+	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $$group signoff-layouts || status=1; done; \
+	    $(MAKE) -k -j 2 --output-sync=target signoff-runs & runs=$$!; \
+	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $$group signoff-checks || status=1; done; \
+	    wait $$runs || status=1; \
+	    exit $$status
+
+signoff-runs: $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+
+# One configuration's full run on the layout that its group built. The configuration names its own folders.
+signoff-config-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_ARGS)
+
+# One group alone: its layouts, its runs two side by side, then its own checks and views.
+signoff-1000:
+	$(MAKE) GRADE=1000 signoff-group
+signoff-1100:
+	$(MAKE) GRADE=1100 signoff-group
+signoff-compact:
+	$(MAKE) OUTLINE=compact signoff-group
+
+ifeq ($(OUTLINE),compact)
+GROUP_CONFIGS := $(CONFIG) $(CONFIG)_metal
+signoff-layouts: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png \
+    $(B)_metal/final/acn.gds signoff/$(CONFIG)_metal.sources.toml runs/$(notdir $(B))_metal_routed.png \
+    $(PD_SYNTH_DIR)/acn.v
+signoff-checks:
+	@status=0; \
+	    $(MAKE) own-checks own-checks-bad equiv-final check-sources-bad check-floorplan-bad || status=1; \
+	    $(MAKE) own-checks-$(CONFIG)-metal || status=1; \
+	    $(MAKE) views-grade check-views check-views-bad || status=1; \
+	    exit $$status
+else
+GROUP_CONFIGS := $(CONFIG) $(CONFIG)_eco $(CONFIG)_metal $(CONFIG)_eco_metal
+signoff-layouts: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(ECO)/final/acn.gds \
     signoff/$(CONFIG)_eco.sources.toml runs/$(CONFIG)_revb_routed.png $(B)_metal/final/acn.gds \
     signoff/$(CONFIG)_metal.sources.toml $(ECO)_metal/final/acn.gds signoff/$(CONFIG)_eco_metal.sources.toml \
     runs/$(notdir $(B))_metal_routed.png runs/$(notdir $(ECO))_metal_routed.png $(PD_SYNTH_DIR)/acn.v
+signoff-checks:
 	@status=0; \
-	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-revb || status=1; \
-	    $(MAKE) -j 2 --output-sync=target signoff-$(CONFIG)-metal signoff-$(CONFIG)_eco-metal || status=1; \
 	    $(MAKE) own-checks own-checks-bad equiv-final || status=1; \
 	    $(MAKE) own-checks-revb own-checks-revb-bad || status=1; \
 	    $(MAKE) own-checks-$(CONFIG)-metal own-checks-$(CONFIG)_eco-metal || status=1; \
 	    $(MAKE) views-grade check-views check-views-bad || status=1; \
 	    exit $$status
+endif
 
-# The 1.1 GHz grade's two configurations, in the same way.
-.PHONY: signoff-1100
-signoff-1100:
-	$(MAKE) GRADE=1100 signoff
-
-# The compact derivative and its metal change, side by side, then their own checks and views.
-.PHONY: signoff-compact signoff-outline
-signoff-compact:
-	$(MAKE) OUTLINE=compact signoff-outline
-
-signoff-outline: $(B)/final/acn.gds signoff/$(CONFIG).sources.toml runs/$(CONFIG)_routed.png $(B)_metal/final/acn.gds \
-    signoff/$(CONFIG)_metal.sources.toml runs/$(notdir $(B))_metal_routed.png $(PD_SYNTH_DIR)/acn.v
+signoff-group: signoff-layouts
 	@status=0; \
-	    $(MAKE) -j 2 --output-sync=target signoff-run signoff-$(CONFIG)-metal || status=1; \
-	    $(MAKE) own-checks own-checks-bad equiv-final check-sources-bad check-floorplan-bad || status=1; \
-	    $(MAKE) own-checks-$(CONFIG)-metal || status=1; \
-	    $(MAKE) views-grade check-views check-views-bad || status=1; \
+	    $(MAKE) -k -j 2 --output-sync=target $(addprefix signoff-config-,$(GROUP_CONFIGS)) || status=1; \
+	    $(MAKE) signoff-checks || status=1; \
 	    exit $$status
 
 # Revision B's own checks read its final layout in a checks folder of its own.

@@ -77,7 +77,6 @@ signoff-revb: $(ECO)/final/acn.gds signoff/$(CONFIG)_eco.sources.toml
 # PER-PORT DISABLES
 # The change of release 1.2 is a patch to copies of the frozen RTL, model and testbench. Both grades and both
 # revisions take the same patched sources.
-PD_DIR := build/port_disable
 PD_PATCHES := eco/port_disable_rtl.patch eco/port_disable_bench.patch
 PD_SOURCES := $(RTL_FILES) model/acn_model.sv tb/acn_tb.sv
 
@@ -121,10 +120,7 @@ $(eval $(call metal_eco,$(ECO),$(FUNC_REVB_SDC)))
 
 # Netlist of the patched RTL for the grade, the reference of the changed layouts' equivalence, and its proof
 # against the patched RTL.
-# The folder is named before the rules that use it, since make expands a target's name as it reads it. The
-# compact derivative shares the 1.0 GHz grade's netlist of the patched RTL.
 include tools/netlist_equiv.mk
-PD_SYNTH_DIR := $(PD_DIR)/$(if $(filter compact,$(OUTLINE)),$(TOP),$(CONFIG))
 $(PD_SYNTH_DIR)/eqcheck/pass: private EQUIV_NETLIST = $(PD_SYNTH_DIR)/acn.v
 $(PD_SYNTH_DIR)/eqcheck/pass: private SYNTH_DIR = $(PD_SYNTH_DIR)
 $(PD_SYNTH_DIR)/eqcheck/pass: $(PD_SYNTH_DIR)/acn.v
