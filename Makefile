@@ -361,20 +361,21 @@ skew-bad: $(B)/bad/acn_late_macro.def scripts/clock_skew.tcl
 OWN_CHECKS := skew
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_JOBS := 3
-SIGNOFF_GROUPS := GRADE=1000 GRADE=1100 OUTLINE=compact
+SIGNOFF_GROUPS := GRADE=1000,OUTLINE=released GRADE=1100,OUTLINE=released GRADE=1000,OUTLINE=compact
 SIGNOFF_CONFIGS := acn acn_eco acn_metal acn_eco_metal acn_1100 acn_1100_eco acn_1100_metal acn_1100_eco_metal \
     acn_compact acn_compact_metal
 
 .PHONY: signoff signoff-1000 signoff-1100 signoff-compact signoff-group signoff-layouts signoff-checks signoff-runs
 .PHONY: signoff-run own-checks own-checks-bad own-checks-revb own-checks-revb-bad
-# Every part runs whatever the verdict of the one before, and the target fails if any part failed.
+# Every part runs whatever the verdict of the one before, and the target fails if any part failed. Each group
+# names both its grade and its outline, so that neither is taken from the command line.
 SIGNOFF_ARGS :=
 
 signoff:
 	@status=0; \
-	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $$group signoff-layouts || status=1; done; \
+	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $${group/,/ } signoff-layouts || status=1; done; \
 	    $(MAKE) -k -j 2 --output-sync=target signoff-runs & runs=$$!; \
-	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $$group signoff-checks || status=1; done; \
+	    for group in $(SIGNOFF_GROUPS); do $(MAKE) $${group/,/ } signoff-checks || status=1; done; \
 	    wait $$runs || status=1; \
 	    exit $$status
 
@@ -386,11 +387,11 @@ signoff-config-%:
 
 # One group alone: its layouts, its runs two side by side, then its own checks and views.
 signoff-1000:
-	$(MAKE) GRADE=1000 signoff-group
+	$(MAKE) GRADE=1000 OUTLINE=released signoff-group
 signoff-1100:
-	$(MAKE) GRADE=1100 signoff-group
+	$(MAKE) GRADE=1100 OUTLINE=released signoff-group
 signoff-compact:
-	$(MAKE) OUTLINE=compact signoff-group
+	$(MAKE) GRADE=1000 OUTLINE=compact signoff-group
 
 ifeq ($(OUTLINE),compact)
 GROUP_CONFIGS := $(CONFIG) $(CONFIG)_metal
