@@ -384,3 +384,13 @@ ps; hold is the worst of SS and FF. Area is cells, taps and macros in um2.
      - 0
      - 14,056 (released outline)
      - Crossbar round-robin and the flush on the walk's last edge
+   * - ``make signoff``, clean checkout
+     - 2cbebfc
+     - all ten layouts, own checks and views of all ten (pass), full runs (PASS: ``acn``, ``acn_eco``, ``acn_metal``, ``acn_eco_metal``, ``acn_1100``, ``acn_1100_eco``, ``acn_1100_metal``; ``acn_1100_eco_metal``; ``acn_compact`` and ``acn_compact_metal`` in a second clone)
+     - as release 1.4's full runs
+     - 0
+     - as release 1.4's full runs
+     - 0
+     - 0
+     - 14,056 (released outline)
+     - make signoff from a clean checkout

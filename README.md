@@ -109,6 +109,13 @@ The compact derivative. Its targets are the base revision's, with the die goal o
 
 ## Status
 
+`make signoff` builds and signs off all ten configurations from a clean checkout. Its run in a clean clone
+of commit 2cbebfc rebuilt release 1.4's layouts (the pictures and feed points came out as committed, and
+every sign-off figure equals its recorded row), passed every own check and view check on all ten layouts,
+and gave SIGNOFF PASS for the eight configurations of both grades; the compact base and its metal change
+passed in a second clean clone of the same commit, by the same targets
+([runs/make_signoff.rst](runs/make_signoff.rst)).
+
 Closed in release 1.4:
 - the crossbar's priority now passes to the first port that a bank refused, so contending ports are served
   in turn whatever ports are idle, and a flush that reaches the core in the cycle after a walk is completed
@@ -135,6 +142,8 @@ Closed in release 1.4:
   full sign-off runs and our own checks.
 
 Open:
+- `make signoff` has not yet run to its end in one piece: ten runs two at a time take about seven hours on
+  this machine, and its run at 2cbebfc was stopped during its own compact runs;
 - the 1.0 GHz base's skew is 79.5 ps at SS against the 80 ps target: the macro clock buffer of one macro
   leads the register mean by 61.4 ps, where the plan asks for about 45;
 - the grid's 2% aim: the 1.0 GHz layouts drop 1.95% on VSS, and the 1.1 GHz grade's drop is given above
@@ -174,9 +183,9 @@ metal change). The patched sources of the metal change are made in `build/port_d
 Times were measured on one machine of 15 cores and 47 GiB. The sign-off's timing audits run on one thread each,
 so its runs take about as long with fewer jobs. A full run holds 12 to 14 GB in its first half hour and about
 7 GB for the rest, which is the timing audits. Three runs started together used up to 44 GB. With four started
-together the system stopped one of the router's rule checks when memory ran out, twice, so run `make signoff`
-and `make signoff-1100` one after the other. A fourth run started beside three that were in their audits
-took the machine to 45.5 GB, so three at a time is the safe number.
+together the system stopped one of the router's rule checks when memory ran out, twice. A fourth run started
+beside three that were in their audits took the machine to 45.5 GB, so three at a time is the safe number,
+and `make signoff` runs two at a time beside the own checks.
 
 | command | what it does |
 |---|---|
@@ -186,11 +195,10 @@ took the machine to 45.5 GB, so three at a time is the safe number.
 | `make revb` | revision B by ECO on the routed base, to GDS (about 2 minutes more) |
 | `make metal` | the metal change of the per-port disables on the base and on revision B, to GDS (about 2 minutes each) |
 | `make equiv-metal` | the changed layouts' netlists proved equal to the patched RTL, through its synthesis (about 5 minutes) |
-| `make signoff` | release 1.0's four configurations to GDS, the full sign-off runs two side by side, the own checks on each final layout with revision B's clock tree, change count and equivalence and the metal change's equivalence, then the views and their checks; one full sign-off run took 60 to 130 minutes beside two or three others, and the own checks and views of one grade about an hour more |
-| `make signoff-1100` | the same for the 1.1 GHz grade's four configurations |
+| `make signoff` | every configuration: the layouts of the 1.0 GHz grade, the 1.1 GHz grade and the compact derivative to GDS, one group after the other, then the ten full sign-off runs two side by side, and beside them each group's own checks (revision B's clock tree, change count and equivalence, and the metal changes' equivalence among them), views and view checks; one full sign-off run took 60 to 130 minutes beside two or three others, and the own checks and views of one grade about an hour |
+| `make signoff-1000`, `make signoff-1100`, `make signoff-compact` | the same for one group alone: the 1.0 GHz grade's four configurations, the 1.1 GHz grade's four, or the compact base and its metal change |
 | `make views` | for every configuration of both grades: Liberty at SS, TT and FF, LEF, netlist, SDC of both modes, SPEF, GDS, pin map and scan order, in `build/acn*/views` |
 | `make OUTLINE=compact ...` | any target above for the compact derivative of the 1.0 GHz base, in `build/acn_compact` and `build/acn_compact_metal` |
-| `make signoff-compact` | the compact base and its metal change to GDS, both full sign-off runs side by side, the own checks on both layouts, the views and their checks |
 | `make clock-phase PHASE_RUN=build/signoff/acn` | the phase error of `cfg_clk` against `core_clk` that the crossing paths allow, at SS and FF, on a sign-off run's layout and parasitics |
 | `make regions` | region fill at placement and routing demand by region at placement and global route, in `build/acn*/reports` |
 | `make synth-trials` | synthesis at several coalescing sizes, with cell counts by unit |
